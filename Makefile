@@ -28,6 +28,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
 test: model-test
+	$(PYTHON) tests/analog_spef_test.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
 include flow/flow.mk
@@ -45,7 +46,7 @@ SIGNOFF_ARGS ?=
 signoff: sealed-gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan xcheck scan-shift idle-power ir-limits capture-timing; do \
+	for check in check-floorplan xcheck scan-shift idle-power ir-limits capture-timing analog-spef; do \
 	  $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	done; \
 	exit $$status

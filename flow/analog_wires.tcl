@@ -135,8 +135,10 @@ foreach net_name {mic0_p mic0_n mic1_p mic1_n vref mic_bias rcv_p rcv_n} {
   $encoder newPath $metal3 ROUTED $analog_rule
   $encoder addPoint {*}$first
   $encoder addITerm $pad_iterm
-  # the bond pad joins the pad cell's outer pin; the wire names it at the pad
-  # end, so that extraction counts it on the same node
+  # The bond pad joins the pad cell's outer pin; the wire names it at the pad
+  # end. Extraction still leaves it out of the written network, as it did
+  # with the pin on a point of its own and with the pin at the path's head
+  # (both tried on route-5), so scripts/analog_spef.py stands in.
   if { $bond_iterm != "" } { $encoder addITerm $bond_iterm }
   $encoder addPoint {*}$terminal_point
   $encoder addBTerm $bterm

@@ -10,7 +10,7 @@ CAPTURE_SDC ?= constraints/capture.sdc
 TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 IR_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-.PHONY: idle-power ir-limits capture-timing
+.PHONY: idle-power ir-limits capture-timing analog-spef
 
 # standard-cell power of the idle stretch against full load
 idle-power:
@@ -35,3 +35,10 @@ capture-timing:
 	  grep -q '^CAPTURE TIMING PASS' $$log || status=1; \
 	done; \
 	exit $$status
+
+# the analog terminal nets in sign-off's extracted networks, standing in for
+# sign-off's parasitics item on those nets (its extraction drops the bond pad pins)
+analog-spef:
+	$(or $(PYTHON),python3) scripts/analog_spef.py --netlist $(SIGNOFF_OUT)/layout/final.v \
+	  $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	  $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
