@@ -100,9 +100,13 @@ Open (each in `signoff/pending` with its figure and cause):
 - Surviving mutants: the gain memory's read enable during writes, lost resets
   of two butterfly valid bits and of bank port 0's write enable, the
   multipliers' load enable and bank 2's read hit; each changes nothing at the
-  ports (reasons in the commit that added their tests). A new survivor in the
-  whole run, bit 7 of the butterfly's y_im_q stuck at 1 in its saturation
-  test (survivor 25), has not been examined yet and needs a better test.
+  ports (reasons in the commit that added their tests). A survivor new in
+  route-5's whole run, bit 7 of the butterfly's y_im_q stuck at 1 in its
+  saturation test (survivor 25), is equivalent by this reasoning, which no
+  tool has checked: the test `value > 32767` on an 18-bit signed value is
+  true exactly when bit 17 is 0 and bit 16 or bit 15 is 1, so forcing bit 7
+  changes no result, and no test can catch it; sign-off counted it as a
+  survivor, not as proved equivalent.
 - Known weakness: setting `CTRL.run` again while an overlap-add step is still
   running lets that step add into the freshly cleared ring.
 
