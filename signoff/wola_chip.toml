@@ -85,6 +85,10 @@ name = ["u_pad_spi_miso/pad", "u_pad_tdm_dout/pad", "u_pad_irq/pad", "u_pad_busy
         "u_pad_scan_out0/pad", "u_pad_scan_out1/pad", "u_pad_scan_out2/pad", "u_pad_scan_out3/pad"]
 reason = "the 16 mA output pads' Liberty limits their pad pin to 2.1 pF, below the 10 pF board load, while their tables reach 15 pF"
 
+[[timing.offset]]
+name = ["u_core.u_spi.spi_miso$_DFF_NN0_", "u_core.u_tdm.tdm_dout$_DFF_NN0_", "u_core.u_afe_if.afe_rcv[2]$_DFF_NN0_"]
+reason = "falling-edge registers, each clocked through a clock inverter: spi_miso and tdm_dout launch their pins on the falling edge of their bit clocks, and afe_rcv[2], of the word to the converter, lies on a port path in shift; the inverter sets them apart from the rising-edge port registers, and the timer times their port paths from their own arrival"
+
 [[timing.analog_port]]
 name = ["mic0_p", "mic0_n", "mic1_p", "mic1_n", "rcv_p", "rcv_n", "vref", "mic_bias"]
 reason = "converter terminals, joined to their analog pads and to nothing digital"
