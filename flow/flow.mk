@@ -68,9 +68,12 @@ $(FLOW_RESULTS)/6_final.gds:
 # repair on the finished base database with its extracted parasitics, an
 # incremental route of the nets it touched, then the flow's own final report
 # and GDS steps on the result.
-$(FINAL_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/eco.tcl
+$(FINAL_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/eco.tcl $(WOLA_FLOW_DIR)/eco_extract.tcl \
+  $(WOLA_FLOW_DIR)/analog_wires.tcl $(MODE_SDCS)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
+	  ECO_BASE=$(FLOW_RESULTS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_BASE=$(FLOW_RESULTS) ECO_SDC=$(WOLA_ROOT_DIR)/constraints/func.sdc
+	  ECO_BASE=$(FLOW_RESULTS) ECO_CONSTRAINTS=$(WOLA_ROOT_DIR)/constraints
 	test -e $(FINAL_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
