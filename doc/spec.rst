@@ -821,8 +821,15 @@ Post-route ECO
 --------------
 
 After the flow's own routing, a scripted ECO stage reads the finished
-database, extracts its wires at each corner's RC (10% either side of nominal),
-repairs slew and capacitance with a 10% margin, then setup and hold with
-0.1 ns, legalizes only the new and resized cells, and routes again only the
-nets that the repair touched. Its result is the database and GDS that sign-off
-reads.
+database with parasitics extracted in a session of its own at each corner's
+RC (10% either side of nominal), since extraction rewrites the wires that it
+reads. In func it repairs slew, capacitance and fanout with a 10% margin,
+splits any clock net that drives more than 8 loads, gives each register that
+hangs on a tree trunk over 150 um from its driver a tree buffer of its own,
+sizes up the driver of each net still over its slew or capacitance limit and
+buffers it halfway to loads over 100 um away, then repairs setup and hold
+with 0.1 ns; then it repairs hold with 0.1 ns in the shift and capture modes.
+It legalizes only the new and resized cells, removes the wires of the nets
+that the repair touched, routes every net globally again, and lets the
+detailed router start from the wires that are kept. Its result is the
+database and GDS that sign-off reads.
