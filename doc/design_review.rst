@@ -147,5 +147,5 @@ Second review
      - A capture-mode timing view (``test_mode`` 1, ``scan_en`` 0, ``scan_clk``
        on every register) is timed at both corners by a project script, which
        reports the worst path between registers of each pair of functional
-       clocks.
+       clocks; the post-route ECO repairs hold in that mode too.
      - ``make capture-timing`` (constraints/capture.sdc) on the routed chip

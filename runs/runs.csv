@@ -6,3 +6,4 @@ route-2,routed (GDS sealed and filled; decks not run),-0.20 (global route); -2.2
 route-3,sealed and filled GDS; whole sign-off,-2.45 (flow's report); -2.69 (sign-off slow corner),-16.3 (flow); -48.2 (sign-off),-0.31 (sign-off slow corner),0,0 router markers; decks: 34 fill markers at the converter's pins and 508 Pad.fR_M2 under bond pads; density M2Fil.h 22.5% and 24.2% in 2 windows and M5.k 60.13%,not read,924e009 with the flow up to 9cc5065
 route-4,detailed routing (stopped),-0.26 (after the clock tree); -3.19 / -0.66 (global route before / after repair),-0.9 (tree); -9.4 (global route),-0.24 (global route),0,not reached,at placement as route-5 with wirelength-only placement (d616f86)
 route-5,ECO variant sealed and filled; whole sign-off,-0.10 (after the clock tree); -1.27 / -0.03 (global route before / after repair); -1.31 (flow's base report); -0.48 (sign-off slow corner after the ECO),-13.2 (flow); -3.08 (sign-off),-0.38 (sign-off; 70 to 258 endpoints),0,0 router markers after the ECO's full reroute; decks in signoff-route-5.rst,637466 cells + 1051562 macros at placement; utilization 53.9%,afe9f3a (base) and 00891d5 / 803b738 / e6c91d2 (ECO and GDS)
+route-6,ECO variant sealed and filled; whole sign-off in one make,-0.024 / -0.143 / -0.736 (ECO's own view: repair / func read again / after routing); -0.79 (sign-off slow corner),-4.84 (ECO after routing); -6.00 (sign-off),-0.031 (sign-off fast corner; 1 endpoint),0,0 router markers; routing and DRC clean (their old pending rows still listed),cell_area_um2 713542 (sign-off's figure),afe9f3a (base as route-5) and a1f0ef4 (ECO; GDS; sign-off)
