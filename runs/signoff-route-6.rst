@@ -51,3 +51,9 @@ Sign-off's lines for the open and failed items::
    note (drc): not counted: 818 markers inside black boxes, where a bond pad meets its I/O cell
    note (clocks): 3 listed registers are not held to the mean arrival
    figures: power_mw=145.37 setup_slack_ns=-0.792837 hold_slack_ns=-0.031124 cell_area_um2=713542
+
+After the run, with the routing and drc rows removed from signoff/pending,
+``signoff run signoff/wola_chip.toml --only routing -j 4`` on the same
+database passed (6 of 6 items, 382 s); drc was not run again. ``make
+handoff`` then wrote the GDS, LEF, Liberty, netlist, SPEF and SDC of route-6
+into build/handoff.

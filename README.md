@@ -21,7 +21,8 @@ the ECO, the flow's final report and GDS, the seal and fill, `signoff run
 signoff/wola_chip.toml` and then the project's own checks) ran on route-6
 at commit a1f0ef4 and ends SIGNOFF FAIL: 23 checks pass; routing and drc fail only because their
 pending rows from route-5 were still listed (nothing fails under them, and
-the rows were removed after the run); parasitics (a 'tool:' item, with the
+the rows were removed after the run; `signoff run --only routing` on the
+same database then passed, 6 of 6 items, and drc has not been run again); parasitics (a 'tool:' item, with the
 project's stand-in check passing), slack, clocks and electrical are open. Every other check
 that fails stands in `signoff/pending` with its figure. runs/signoff.csv
 holds that run's figures and runs/signoff-route-6.rst its lines.
@@ -51,7 +52,7 @@ needs a reason from a report, a review finding or a failing test.
 | utilization | 53% | 53.9% at placement | route-6 (`make check-floorplan`) |
 | die | square, about 2,500 um | 2,496 um, core 1,770 um | route-6 |
 | global-route overflow, router markers, antennas | 0 | overflow 0 in the base's global route (the ECO's global route runs without a report); 0 router markers after the ECO; 0 by check_antennas, and antenna passes | route-6 |
-| routing (opens, shorts), LVS | clean | routing clean (nothing under its old pending row); LVS passes (27 of 27 items) | route-6 |
+| routing (opens, shorts), LVS | clean | routing passes (6 of 6 items, `--only routing` after the old row's removal); LVS passes (27 of 27 items) | route-6 |
 | DRC (KLayout, main and density rules) | clean | clean (nothing under its old pending row); 818 markers inside black boxes where a bond pad meets its I/O cell, not counted by sign-off | route-6 |
 | static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.54% (6.44 mV), VSS 0.45% (5.39 mV) | route-6 |
 | full-load power (sign-off workload, typical) | recorded | 145.4 mW (power passes) | route-6 |
@@ -80,7 +81,8 @@ chains, the analog terminals and converter supplies on their own Metal3
 routes, the post-route ECO stage and the project's metal fill); the
 floorplan check, the four-state reset check, the scan shift simulation,
 idle power, the current-limit, capture-timing and analog-parasitics
-scripts; routing and DRC (clean on route-6); the whole sign-off in both
+scripts; routing and DRC (clean on route-6); the hand-off views (`make
+handoff`, built from route-6); the whole sign-off in both
 modes at every corner, recorded in runs/signoff.csv; `make signoff` in one
 piece from a clean clone (at commit 9820d0e).
 
