@@ -28,6 +28,7 @@ grt route finish: cts
 
 check-floorplan: place
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=$(WOLA_FLOW_DIR)/config.mk \
+	  LIMITS=$(WOLA_ROOT_DIR)/signoff/wola_chip.limits.toml \
 	  openroad -no_init -exit $(WOLA_ROOT_DIR)/scripts/check_floorplan.tcl
 
 place-image: place

@@ -107,6 +107,30 @@ report [expr { abs($utilization - 53.0) <= 2.0 }] utilization [format \
   $utilization $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
 report [expr { [$die dx] == [$die dy] }] die [format "%.2f x %.2f um" [um [$die dx]] [um [$die dy]]]
 
+# die area against the specification's goal
+set die_area [expr { [um [$die dx]] * [um [$die dy]] }]
+set goal_min ""
+set goal_max ""
+if { [info exists ::env(LIMITS)] && [file readable $::env(LIMITS)] } {
+  set limits [open $::env(LIMITS)]
+  set in_goal 0
+  while { [gets $limits line] >= 0 } {
+    if { [regexp {^\s*\[} $line] } { set in_goal 0 }
+    if { [regexp {^\s*figure\s*=\s*"die_area_um2"} $line] } { set in_goal 1 }
+    if { $in_goal } {
+      regexp {^\s*min\s*=\s*([0-9.]+)} $line -> goal_min
+      regexp {^\s*max\s*=\s*([0-9.]+)} $line -> goal_max
+    }
+  }
+  close $limits
+}
+if { $goal_min == "" || $goal_max == "" } {
+  report 0 die_area "no die_area_um2 goal with min and max found in LIMITS"
+} else {
+  report [expr { $die_area >= $goal_min && $die_area <= $goal_max }] die_area \
+    [format "%.0f um2, goal %s to %s" $die_area $goal_min $goal_max]
+}
+
 # macros: planned orientation, manufacturing grid, converter corner
 set grid [expr { round([$tech getManufacturingGrid]) }]
 set planned {

@@ -94,3 +94,10 @@ density = true
 [[goal]]
 figure = "bench_hop_cycles"
 max = 2600
+
+# outline at 53% utilization (52 to 54%) of the standard cells and macros
+# measured at the RTL freeze, with the pad ring, on a square die
+[[goal]]
+figure = "die_area_um2"
+min = 6220000
+max = 6390000
