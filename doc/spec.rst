@@ -413,7 +413,9 @@ core reset. Strobes during a clear are ignored. When the clear is done,
 ``STATUS.clear_done`` is set and sample counting starts at 0. Clearing
 ``CTRL.run`` stops the history writer and the output reader at once, lets a
 running hop finish, drops a pending one and then halts the sequencer
-(``STATUS.running`` falls). While halted or clearing, each strobe still produces an output pair, which is
+(``STATUS.running`` falls). A hop that is still running when a clear starts
+(``CTRL.run`` set again before it has finished) is abandoned, and its
+overlap-add step, if it has begun, stops in the clear's first cycle. While halted or clearing, each strobe still produces an output pair, which is
 zero, so the receiver and the TDM port send zeros. With the TDM port disabled
 those pairs still count in ``SLIP_COUNT``.
 
