@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/wola_chip.toml
 BUILD := build
 
-.PHONY: all test cases model-test afe-views bench mutants early signoff clean
+.PHONY: all test cases model-test cmul-test afe-views bench mutants early signoff clean
 
 all: test
 
@@ -21,13 +21,18 @@ afe-views:
 	cd views/afe && for corner in slow typ fast; do $(PYTHON) make_lib.py $$corner afe_$$corner.lib; done
 
 # function checks on the RTL
+cmul-test:
+	verilator --binary -j 2 -Wall -Wno-DECLFILENAME --top-module cmul_tb -Mdir $(BUILD)/cmul_test \
+	  tests/cmul_tb.sv rtl/booth_sum.sv rtl/cmul.sv
+	$(BUILD)/cmul_test/Vcmul_tb
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
-test: model-test
+test: model-test cmul-test
 	$(PYTHON) tests/analog_spef_test.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 

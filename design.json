@@ -16,6 +16,7 @@
     "rtl/afe_if.sv",
     "rtl/bank_port.sv",
     "rtl/agu.sv",
+    "rtl/booth_sum.sv",
     "rtl/cmul.sv",
     "rtl/butterfly.sv",
     "rtl/mac.sv",

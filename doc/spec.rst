@@ -309,6 +309,26 @@ address is read once and written once, so port A never writes the address that
 port B reads in the same cycle. RTL assertions hold both rules and the loop
 latency.
 
+Twiddle multiplier
+------------------
+
+Each complex multiplier (``cmul``) has the three register stages of the stage
+table. The operand registers hold y and the radix-4 Booth digits of wr and wi,
+eight digits each, recoded on the way in and held as one, two and negative
+selects. The first stage forms the 16 partial products of each output part,
+eight from each of its two real products, and a carry-save tree of full adders
+(``booth_sum``, six adder levels) reduces them to a sum row and a carry row of
+35 bits, which are registered. The real part subtracts yi*wi by negating the
+digits of wi, which is exact for wi = -32768. Sign extension of the 16 rows and
+the +1 of each negative digit together make one further row. The second stage
+adds the two rows in one carry-propagate adder. All sums are taken modulo 2^35,
+which is exact since each result fits.
+
+For a multiple of 64 the first stage registers the swapped 18-bit parts,
+inverted where they are negated, and the second stage gives them to the same
+adder, shifted left by 15, in place of the sum row. The +1 of a negation, at
+bit 15, takes the place of the carry row.
+
 Twiddle schedule
 ----------------
 
