@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/wola_chip.toml
 BUILD := build
 
-.PHONY: all test cases model-test afe-views bench mutants early signoff clean
+.PHONY: all test cases model-test afe-views pad-table bench mutants early signoff clean
 
 all: test
 
@@ -19,6 +19,10 @@ AFE_VIEWS := views/afe/afe.lef views/afe/afe_slow.lib views/afe/afe_typ.lib view
 afe-views:
 	cd views/afe && $(PYTHON) make_lef.py afe.lef
 	cd views/afe && for corner in slow typ fast; do $(PYTHON) make_lib.py $$corner afe_$$corner.lib; done
+
+# pad order document, from the pad table that the pad ring and the floorplan check read
+pad-table:
+	$(PYTHON) scripts/pad_table.py flow/pads.tsv doc/pads.rst
 
 # function checks on the RTL
 bench:

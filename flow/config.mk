@@ -62,6 +62,7 @@ CORE_END := $(shell awk 'BEGIN { print $(PAD_SPACE) + $(CORE_SIDE) }')
 export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
 export CORE_AREA = $(PAD_SPACE) $(PAD_SPACE) $(CORE_END) $(CORE_END)
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export PAD_TABLE = $(FLOW_DIR)/pads.tsv
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export DONT_BUFFER_PORTS = 1

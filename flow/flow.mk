@@ -27,6 +27,7 @@ grt route finish: cts
 	$(ORFS) $@
 
 check-floorplan: place
+	$(or $(PYTHON),python3) $(WOLA_ROOT_DIR)/scripts/pad_table.py --check $(WOLA_FLOW_DIR)/pads.tsv $(WOLA_ROOT_DIR)/doc/pads.rst
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=$(WOLA_FLOW_DIR)/config.mk \
 	  LIMITS=$(WOLA_ROOT_DIR)/signoff/wola_chip.limits.toml \
 	  openroad -no_init -exit $(WOLA_ROOT_DIR)/scripts/check_floorplan.tcl

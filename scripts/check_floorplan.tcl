@@ -274,14 +274,39 @@ foreach inst $srams {
     [um $worst] [llength $missing] [lrange $missing 0 3]]
 }
 
-# pads: count, side and order, fillers between them, and each port on its pad's side
-set pad_order {
-  south {mic0_p mic0_n mic1_p mic1_n avdd avss vdd iovss scan_out0 scan_out1 vss scan_out2 iovdd vdd}
-  east {scan_out3 vss spi_sclk spi_cs_n iovdd spi_mosi spi_miso vdd tdm_bclk tdm_fsync iovss tdm_din tdm_dout vss}
-  north {irq busy iovss vdd mute_n prog_sel clk vss rst_n iovdd vdd test_mode scan_en scan_in3}
-  west {vss iovss scan_in2 vdd scan_in1 scan_in0 iovdd vss avss avdd vref mic_bias rcv_n rcv_p}
+# pads: the pad table, then count, side, order and cell of the placed pads,
+# fillers between them, and each port on its pad's side
+set pad_table [expr { [info exists ::env(PAD_TABLE)] ? $::env(PAD_TABLE) :
+                      [file join [file dirname $::env(FLOW_CONFIG)] pads.tsv] }]
+set table [open $pad_table]
+set header [split [gets $table] \t]
+set table_pads {}
+while { [gets $table line] >= 0 } {
+  set pad {}
+  foreach key $header value [split $line \t] {
+    dict set pad $key $value
+  }
+  lappend table_pads $pad
 }
-set pad_nets {vdd VDD vss VSS iovdd IOVDD iovss IOVSS}
+close $table
+
+set numbering_errors {}
+set groups [dict create]
+foreach pad $table_pads {
+  set side_index [lsearch {west south east north} [dict get $pad side]]
+  if { $side_index < 0 || [dict get $pad pin] != 14 * $side_index + [dict get $pad position] } {
+    lappend numbering_errors "pin [dict get $pad pin] [dict get $pad side] [dict get $pad position]"
+  }
+  dict incr groups [dict get $pad group]
+}
+set planned_groups {{digital signal} 24 analog 8 {core supply} 12 {I/O supply} 8 {analog supply} 4}
+set groups_ok [expr { [dict size $groups] == 5 }]
+foreach {group count} $planned_groups {
+  if { ![dict exists $groups $group] || [dict get $groups $group] != $count } { set groups_ok 0 }
+}
+report [expr { [llength $table_pads] == 56 && [llength $numbering_errors] == 0 && $groups_ok }] "pad table" \
+  "[llength $table_pads] rows in $pad_table, groups $groups, [llength $numbering_errors] numbering errors [lrange $numbering_errors 0 3]"
+
 set pads [lmap inst [$block getInsts] {
   if { ![string match sg13g2_IOPad* [[$inst getMaster] getName]] } { continue }
   set inst
@@ -289,7 +314,13 @@ set pads [lmap inst [$block getInsts] {
 report [expr { [llength $pads] == 56 }] "pad count" "[llength $pads] pads"
 set die_x2 [$die xMax]
 set die_y2 [$die yMax]
-foreach {side names} $pad_order {
+foreach side {south east north west} {
+  set expected {}
+  foreach pad [lsort -integer -command { apply {{a b} { expr { [dict get $a position] - [dict get $b position] }}} } $table_pads] {
+    if { [dict get $pad side] == $side } {
+      lappend expected [list [dict get $pad instance] [dict get $pad cell]]
+    }
+  }
   set on_side {}
   foreach inst $pads {
     lassign [centre [$inst getBBox]] x y
@@ -306,20 +337,18 @@ foreach {side names} $pad_order {
   foreach entry [lsort -integer -index 0 $on_side] {
     set inst [lindex $entry 1]
     set name [$inst getName]
-    if { [regexp "^u_pad_${side}_(\[a-z\]+)\\d+\$" $name -> net] } {
-      lappend seen $net
-    } else {
-      lappend seen [regsub {^u_pad_} $name {}]
-      set bterm [$block findBTerm [lindex $seen end]]
-      set pad_box [$inst getBBox]
+    lappend seen [list $name [[$inst getMaster] getName]]
+    if { ![regexp {^u_pad_(south|east|north|west)_} $name] } {
+      set port [regsub {^u_pad_} $name {}]
+      set bterm [$block findBTerm $port]
       if { $bterm == "NULL" || [llength [$bterm getBPins]] == 0 } {
-        report 0 "port [lindex $seen end]" "no placed terminal"
+        report 0 "port $port" "no placed terminal"
       } else {
         lassign [centre [$bterm getBBox]] px py
         set bterm_side [lindex [lsort -integer -index 1 [list [list south $py] \
           [list north [expr { $die_y2 - $py }]] [list west $px] [list east [expr { $die_x2 - $px }]]]] 0 0]
         if { $bterm_side != $side } {
-          report 0 "port [lindex $seen end]" "terminal on the $bterm_side side, pad on the $side side"
+          report 0 "port $port" "terminal on the $bterm_side side, pad on the $side side"
         }
       }
     }
@@ -332,8 +361,15 @@ foreach {side names} $pad_order {
     }
     set previous $inst
   }
-  set expected $names
-  report [expr { $seen == $expected }] "pads $side" [expr { $seen == $expected ? "14 pads in the planned order" : "found $seen" }]
+  set differences {}
+  for { set i 0 } { $i < max([llength $seen], [llength $expected]) } { incr i } {
+    if { [lindex $seen $i] != [lindex $expected $i] } {
+      lappend differences "position [expr { $i + 1 }] holds {[lindex $seen $i]}, table {[lindex $expected $i]}"
+    }
+  }
+  report [expr { [llength $expected] == 14 && [llength $differences] == 0 }] "pads $side" \
+    [expr { [llength $differences] == 0 ? "[llength $seen] pads in the order and cells of the pad table" :
+            [join [lrange $differences 0 3] {; }] }]
   report [expr { $abutting == 0 }] "pad spacing $side" "$abutting pairs of pads abut"
 }
 set fillers 0
