@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/wola_chip.toml
 BUILD := build
 
-.PHONY: all test cases model-test afe-views pad-table bench mutants early signoff clean
+.PHONY: all test cases model-test afe-views pad-table results bench mutants early signoff clean
 
 all: test
 
@@ -54,6 +54,15 @@ signoff: sealed-gds
 	  $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	done; \
 	exit $$status
+
+# results document from a whole sign-off and the project's checks on the same database
+# (make results RUN=route-6 COMMIT=a1f0ef4)
+results:
+	test -n "$(RUN)" -a -n "$(COMMIT)"
+	mkdir -p $(BUILD)/checks
+	$(MAKE) --no-print-directory ir-limits SIGNOFF_OUT=$(SIGNOFF_OUT) > $(BUILD)/checks/ir_limits.log
+	$(PYTHON) scripts/results.py --signoff $(SIGNOFF_OUT) --ir-limits $(BUILD)/checks/ir_limits.log \
+	  --idle-power $(BUILD)/checks/idle_power/power.log --run $(RUN) --commit $(COMMIT) --out doc/results.rst
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow
