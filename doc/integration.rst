@@ -1,0 +1,377 @@
+Cavaillon-WOLA integration notes
+================================
+
+``wola_chip`` is a flat 2,496 um square die in IHP SG13G2 with a 56-pad ring,
+ten SRAMs and the converter black box ``afe``, packaged in a QFN-56. It runs
+from one 115.2 MHz core clock, takes its program and coefficients over SPI and
+streams two processed channels over TDM. The pad order and package pins are
+in the pad order document (*Cavaillon-WOLA pad order*), the port behaviour in
+the interface specification (*Cavaillon-WOLA interface specification*) and
+the measured figures in the results document (*Cavaillon-WOLA results*).
+
+Board
+-----
+
+Supplies
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - pads
+     - voltage (slow, typical, fast corner)
+     - feeds
+   * - ``vdd``, ``vss``
+     - six each (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``), at least one on every side
+     - 1.08, 1.2, 1.32 V
+     - core grid, standard cells and SRAMs
+   * - ``iovdd``, ``iovss``
+     - four each (``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``), one on every side
+     - 3.0, 3.3, 3.6 V
+     - pad ring drivers and receivers
+   * - ``avdd``, ``avss``
+     - two each (``sg13g2_IOPadAnalog``), one on the south side and one on the west side
+     - 1.2 V in the converter's views
+     - the converter only
+
+``avdd`` and ``avss`` reach the converter by their own Metal3 routes and never
+join the core grid, so the board must supply them separately. The
+specification sets no power-up order between the three supplies.
+
+Reset and clocks
+~~~~~~~~~~~~~~~~
+
+``rst_n`` is the chip reset, active low. It asserts asynchronously in every
+domain and must be held low for at least 20 ns with ``clk`` running, after
+which its release is seen two cycles later in each domain (design
+specification, *Clocks and resets*). The rings are then cleared, and
+``STATUS`` shows when the clear is done. The other resets act on one domain
+and are driven through the register file or the SPI pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n`` low (chip reset)
+     - 20 ns
+   * - ``CTRL.soft_reset`` (core reset)
+     - one SPI write frame to set and one to clear (at least 2 ``clk`` cycles)
+   * - ``spi_cs_n`` high (frame reset)
+     - half an SCLK cycle (50 ns at 10 MHz), and 4 ``clk`` cycles after a chip reset
+   * - ``CTRL.tdm_enable`` low (TDM port reset)
+     - 3 ``tdm_bclk`` cycles
+
+The core clock enters at pad ``clk`` (north side, package pin 49) at
+115.2 MHz. It also clocks the scan chains in test. The converter's 4.8 MHz
+clock is divided from it on chip. ``spi_sclk`` and ``tdm_bclk`` are
+asynchronous to ``clk`` and need no phase relation to it.
+
+SPI
+~~~
+
+The host is the SPI master in mode 0 (SCLK idle low, data sampled on the rising
+edge and changed on the falling edge), MSB first, at up to 10 MHz. The chip
+takes ``spi_mosi`` and ``spi_cs_n`` with 22 ns of input delay and drives
+``spi_miso`` within 20 ns, each against the half cycle. ``spi_cs_n`` must fall
+at least 50 ns before the first rising edge of SCLK and stay high for at least
+100 ns between frames. A frame is a command byte (0x02 write, 0x03 read), a
+16-bit word address and 32-bit data words. A read has 8 turnaround clocks after
+the address, during which ``spi_miso`` is 0. The first data bit (bit 31) is
+valid after the falling edge that follows rising edge 32 of the frame, and the
+host samples it at rising edge 33. Consecutive words are 32 SCLK cycles apart.
+The host reaches memories only while the sequencer is halted; an access while
+it runs is dropped and sets ``STATUS.host_error``.
+
+TDM
+~~~
+
+The wireless SoC is the TDM master and drives ``tdm_bclk`` at 1.536 MHz and
+``tdm_fsync``. A frame is 64 bit clocks, slot 0 then slot 1, 32 bits each, MSB
+first, and ``tdm_fsync`` is high for the bit clock before bit 31 of slot 0.
+The chip samples ``tdm_din`` and ``tdm_fsync`` on the rising edge with a
+260 ns input budget and changes ``tdm_dout`` on the falling edge within a
+300 ns output budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot bits
+     - ``tdm_dout``
+     - ``tdm_din``
+   * - slot 0, 31:16
+     - processed channel 0
+     - mixed into the receiver when ``CTRL.rx_mix`` is 1
+   * - slot 1, 31:16
+     - processed channel 1
+     - ignored
+   * - 15:0 of both slots
+     - 0
+     - ignored
+
+Control and status pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``prog_sel`` selects the listening program and ``mute_n`` low mutes the
+output. Both are asynchronous, pass two-stage synchronizers and are sampled
+once at the start of each hop, so a change takes effect at the next hop.
+``irq`` is high while any enabled sticky status bit is set, and ``busy`` is
+high while the sequencer runs a hop. Both come from registers at their pads
+and are valid within one ``clk`` period of the clock edge at the ``clk`` pad.
+``test_mode`` and ``scan_en`` must be tied low on the board in use.
+
+Every digital output is ``sg13g2_IOPadOut16mA`` and every digital input
+``sg13g2_IOPadIn``. The output budgets assume 10 pF of board load on every
+signal pad, which the 16 mA pad drives in 4.3 ns at the slow corner. The
+output pad's Liberty load limit lies below 10 pF while its delay tables reach
+15 pF, so sign-off holds the output pad pins to the range of their tables
+rather than to that limit.
+
+Converter merge
+---------------
+
+The converter is delivered as a 600 x 450 um black box. The chip carries its
+LEF outline, pins and Liberty views (``views/afe``), and its layout is merged
+into the GDS after hand-off.
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+Instance ``u_afe`` of cell ``afe`` is placed in orientation R0 with its lower
+left corner at (392.88, 392.88) um in die coordinates, which is 30 um in from
+the core's south and west edges (the core starts at 362.88 um). A 30 um
+keep-out surrounds the outline on all four sides and holds no standard cell
+and no core power strap. The converter's layout must stay within its
+600 x 450 um outline.
+
+Pins
+~~~~
+
+The digital pins lie on the north edge on Metal2, 0.26 um wide and 1 um deep
+(y 449 to 450 um in the cell), from ``mic0_data[0]`` at x = 55.07 um to
+``rcv_data[15]`` at x = 544.67 um. The analog terminals and the supplies lie
+on the south and west edges on Metal3 and Metal4, 2 um deep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - use
+     - edge
+     - position in the cell (um)
+     - width (um)
+   * - ``mic0_p``
+     - analog
+     - south
+     - x 49 to 51
+     - 2
+   * - ``mic0_n``
+     - analog
+     - south
+     - x 149 to 151
+     - 2
+   * - ``mic1_p``
+     - analog
+     - south
+     - x 249 to 251
+     - 2
+   * - ``mic1_n``
+     - analog
+     - south
+     - x 349 to 351
+     - 2
+   * - ``avdd``
+     - power
+     - south and west
+     - x 445 to 455; y 315 to 325
+     - 10
+   * - ``avss``
+     - ground
+     - south and west
+     - x 545 to 555; y 385 to 395
+     - 10
+   * - ``rcv_p``
+     - analog
+     - west
+     - y 39 to 41
+     - 2
+   * - ``rcv_n``
+     - analog
+     - west
+     - y 109 to 111
+     - 2
+   * - ``mic_bias``
+     - analog
+     - west
+     - y 179 to 181
+     - 2
+   * - ``vref``
+     - analog
+     - west
+     - y 249 to 251
+     - 2
+
+Routes to the pads
+~~~~~~~~~~~~~~~~~~
+
+The eight analog terminals and the two supplies run on Metal3 from these pins
+to the direct terminals of their ``sg13g2_IOPadAnalog`` pads, in the band
+between the pad ring and the converter and under the core ring. Terminal
+routes are 2 um wide, and supply routes 8 um on the south edge and 5 um on the
+west edge. The routes keep the pads' order, so none crosses another. On the
+west edge ``avdd`` and ``avss`` pass the rows above the keep-out in the
+13.9 um strip between the pad ring and the core ring. Each supply route
+carries at most half of the converter's current, which its views estimate at
+1 mA. The converter's layout must connect to these routes at its pins and must
+not add shapes on Metal3 or Metal4 outside its outline.
+
+Fill over the outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The project's Metal1 to Metal5 fill covers the converter's outline too, apart
+from a 6 um band inside the outline that holds every pin. The fill over the
+outline is held in a cell of its own, ``afe_fill``, placed once in the top
+cell, and that instance must be deleted when the converter's layout is
+merged. TopMetal fill is the kit's and is not part of ``afe_fill``. Activ and
+GatPoly fill lies outside every cell, so none of it lies over the outline.
+
+After the merge the kit's density rules apply to the whole chip. Each of
+Metal1 to Metal5 must cover 25% to 75% (fill included) of any 800 x 800 um
+window (MnFil.h and MnFil.k), and 35% to 60% of the whole chip (Mn.j and
+Mn.k). The windows around the converter were checked with ``afe_fill`` over
+its outline, so the converter's own layout, with its own fill, must bring at
+least 25% on each of Metal1 to Metal5 over its outline to keep every window
+that overlaps it within the rule. The whole-chip figures are in the results
+document (*Cavaillon-WOLA results*, *DRC, LVS and density*); Metal3 to Metal5
+stand at 53.7% to 55.3% against the 60% maximum, so the converter must not
+raise those layers much above that over its area either.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk``, ``spi_sclk``, ``tdm_bclk``, and ``adc_clk`` divided from ``clk``
+   * - shift
+     - 1
+     - 1
+     - ``clk`` pad as the scan clock on every register
+   * - capture
+     - 1
+     - 0
+     - ``clk`` pad as the scan clock on every register
+
+With ``test_mode`` high, test clock muxes put the ``spi_sclk``, ``tdm_bclk``
+and ``adc_clk`` registers on the ``clk`` pad, the reset synchronizers are
+bypassed and the three local resets are forced inactive, so every register
+resets from ``rst_n`` alone. The converter's clock pin is held low and the
+converter is not scanned.
+
+Every register is in one of four balanced chains of 910 flops each, from
+``scan_in0`` to ``scan_in3`` to ``scan_out0`` to ``scan_out3``. Each chain ends
+on its pad through an AND with ``test_mode``, so the scan outputs are 0 in
+functional mode. The falling-edge registers (the ``afe_if`` registers that
+face the converter and the ``spi_miso`` and ``tdm_dout`` launch registers)
+stand at the heads of the chains, so none follows a rising-edge register. The
+chains are shifted at 20 MHz (50 ns) through ``clk``.
+
+In capture mode the tester cycle is 50 ns, with ``clk`` rising at 0 ns and
+falling at 25 ns. The timing that the tester relies on is held by the capture
+constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - tester timing
+   * - ``scan_in*``, ``spi_cs_n``, ``spi_mosi``, ``tdm_fsync``, ``tdm_din``, ``prog_sel``, ``mute_n``
+     - change once per cycle, 12.5 ns after the rising edge of ``clk``
+   * - ``scan_out*``, ``spi_miso``, ``tdm_dout``, ``irq``, ``busy``
+     - strobed 10 ns before the next rising edge; may change from 0 ns after it
+   * - ``rst_n``
+     - at least 20 ns low; reaches every reset pin directly
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the ECO database
+that sign-off reads, and ``make handoff-check`` reads them back (the folder is
+given by ``HANDOFF_DIR``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - source
+   * - layout
+     - ``wola_chip.gds``
+     - the sealed and filled GDS: the flow's final GDS with the kit's seal ring and TopMetal fill, the project's Metal1 to Metal5 fill, and Activ and GatPoly fill
+   * - abstract
+     - ``wola_chip.lef``
+     - ``write_abstract_lef`` on the final database, occupied layers bloated
+   * - netlist
+     - ``wola_chip.v``
+     - ``write_verilog`` on the final database, without physical-only cells but with the antenna diodes, whose pins the parasitics carry
+   * - parasitics
+     - ``wola_chip_slow.spef``, ``wola_chip_typ.spef``, ``wola_chip_fast.spef``
+     - OpenROAD extraction at nominal RC scaled by 1.10, 1.00 and 0.90
+   * - timing models
+     - ``wola_chip_slow.lib``, ``wola_chip_typ.lib``, ``wola_chip_fast.lib``
+     - ``write_timing_model`` at each corner in a session of its own, in functional mode with the corner's parasitics
+   * - constraints
+     - ``wola_chip_func.sdc``, ``wola_chip_shift.sdc``, ``wola_chip_capture.sdc``
+     - the project's constraints of each mode, as sign-off reads them
+
+The read-back check lists two kinds of net apart from the rest. The eight
+analog terminal nets and the two analog supply ports have no complete
+parasitics, because extraction leaves off the bond pad's pin on the hand-drawn
+analog routes; they carry no digital timing. The digital port nets lie on
+their pad's pin, where the bond pad abuts the pad, so they have no wire and no
+parasitics. The timing models give the four supply pins (``VDD``, ``VSS``,
+``IOVDD``, ``IOVSS``) as inputs without timing.
+
+Not signed off
+~~~~~~~~~~~~~~
+
+The design is not signed off. The last whole sign-off (run route-6, commit
+a1f0ef4) left these items open, with the figures in the results document:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - reason
+   * - setup, functional mode, slow corner
+     - -0.79 ns on 17 of 7,747 endpoints in the complex multipliers
+     - the ECO's resizer judged its changed nets by wire load models and reached -0.024 ns, which routing did not hold
+   * - hold, fast corner, functional and shift modes
+     - -0.031 ns on one endpoint in the butterfly
+     - left after the ECO's hold repair and routing
+   * - slew and capacitance
+     - 21 pins over their slew limit and 12 over their capacitance limit at the slow corner
+     - drivers about 240 um from their loads, whose halfway buffers were legalized about 90 um from the midpoint, and xor2 and xnor2 cells with no larger size
+   * - clock-pin slew, typical corner
+     - 535.5 ps on 4 of 3,640 clock pins (limit 150 ps)
+     - worst at the first stage of the ``prog_sel`` synchronizer
+   * - parasitics of the analog terminal nets
+     - 8 of 50,529 loaded nets without the bond pad's pin
+     - sign-off's extraction leaves off that pin, so the nets are checked by the project's own script instead
+   * - capture-mode hold, fast corner
+     - -0.052 ns
+     - the same butterfly pair as the functional hold miss
+
+The SRAMs and pad cells are the kit's and the converter is a black box, so DRC
+and LVS check the top level against their abstracts and do not look inside
+them. Power and IR drop include the converter only as its Liberty views state
+it, so they are estimates.
