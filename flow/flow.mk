@@ -96,8 +96,8 @@ $(SEALED_GDS): $(FINAL_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/device_fill.py $(WO
 	klayout -b -r $(WOLA_FLOW_DIR)/device_fill.py -rd mode=merge -rd chip=$(FILL_WORK)/metal_filled.gds \
 	  -rd fill=$(FILL_WORK)/outline_filled.gds -rd out=$@
 
-# hand-off views: layout, abstract, netlist and constraints, and timing and
-# parasitics at each corner
+# hand-off views: layout, abstract, netlist, and timing and parasitics at each
+# corner, with the constraints of each mode as the project keeps them
 HANDOFF = $(WOLA_ROOT_DIR)/build/handoff
 handoff: $(SEALED_GDS)
 	mkdir -p $(HANDOFF)
@@ -105,4 +105,7 @@ handoff: $(SEALED_GDS)
 	for corner in typ slow fast; do \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(WOLA_ROOT_DIR)/constraints/func.sdc || exit 1; \
+	done
+	for mode in func shift capture; do \
+	  cp $(WOLA_ROOT_DIR)/constraints/$$mode.sdc $(HANDOFF)/wola_chip_$$mode.sdc; \
 	done

@@ -25,6 +25,8 @@ write_timing_model -library_name wola_chip_$corner -cell_name wola_chip $handoff
 # the views that do not depend on the corner
 if { $corner == "typ" } {
   write_abstract_lef -bloat_occupied_layers $handoff/wola_chip.lef
-  write_verilog -remove_cells [find_physical_only_masters] $handoff/wola_chip.v
-  write_sdc -no_timestamp $handoff/wola_chip.sdc
+
+  # the parasitics carry the antenna diodes' pins, so the netlist keeps the diodes
+  set physical_only [lsearch -all -inline -not -glob [find_physical_only_masters] sg13g2_antenna*]
+  write_verilog -remove_cells $physical_only $handoff/wola_chip.v
 }

@@ -11,3 +11,28 @@ xcheck:
 # flush of the four scan chains
 scan-shift:
 	CHECKS_WORK=$(CHECKS_WORK) PYTHON=$(or $(PYTHON),python3) scripts/scan_shift.sh $(NETLIST)
+
+# hand-off views read back: layout, abstract and timing models in one session, then
+# the netlist with each corner's parasitics and each mode's constraints
+HANDOFF_DIR ?= $(HANDOFF)
+HANDOFF_MODES ?= func shift capture
+.PHONY: handoff-check
+handoff-check:
+	mkdir -p $(CHECKS_WORK)/handoff
+	status=0; \
+	log=$(CHECKS_WORK)/handoff/views.log; \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODES="$(HANDOFF_MODES)" TECH_LEF=$(TECH_LEF) \
+	  openroad -no_init -threads 1 -exit scripts/handoff_check.tcl >$$log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|HANDOFF)' $$log; \
+	grep -q '^HANDOFF VIEWS PASSED' $$log || { status=1; echo "HANDOFF VIEWS FAIL: see $$log"; }; \
+	for corner in slow typ fast; do \
+	  for mode in $(HANDOFF_MODES); do \
+	    log=$(CHECKS_WORK)/handoff/$$corner.$$mode.log; \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode AFE_VIEWS=views/afe \
+	      sta -no_init -no_splash -threads 1 -exit scripts/handoff_timing.tcl >$$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|note|HANDOFF)' $$log; \
+	    grep -q '^HANDOFF TIMING PASSED' $$log || { status=1; echo "HANDOFF TIMING FAIL: $$corner $$mode, see $$log"; }; \
+	  done; \
+	done; \
+	if [ $$status = 0 ]; then echo "HANDOFF CHECK PASSED"; else echo "HANDOFF CHECK FAILED"; fi; \
+	exit $$status
