@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/wola_chip.toml
 BUILD := build
 
-.PHONY: all test cases model-test cmul-test afe-views bench mutants early signoff clean
+.PHONY: all test cases model-test cmul-test afe-views pad-table results bench mutants early signoff clean
 
 all: test
 
@@ -19,6 +19,10 @@ AFE_VIEWS := views/afe/afe.lef views/afe/afe_slow.lib views/afe/afe_typ.lib view
 afe-views:
 	cd views/afe && $(PYTHON) make_lef.py afe.lef
 	cd views/afe && for corner in slow typ fast; do $(PYTHON) make_lib.py $$corner afe_$$corner.lib; done
+
+# pad order document, from the pad table that the pad ring and the floorplan check read
+pad-table:
+	$(PYTHON) scripts/pad_table.py flow/pads.tsv doc/pads.rst
 
 # function checks on the RTL
 cmul-test:
@@ -55,6 +59,15 @@ signoff: sealed-gds
 	  $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	done; \
 	exit $$status
+
+# results document from a whole sign-off and the project's checks on the same database
+# (make results RUN=route-6 COMMIT=a1f0ef4)
+results:
+	test -n "$(RUN)" -a -n "$(COMMIT)"
+	mkdir -p $(BUILD)/checks
+	$(MAKE) --no-print-directory ir-limits SIGNOFF_OUT=$(SIGNOFF_OUT) > $(BUILD)/checks/ir_limits.log
+	$(PYTHON) scripts/results.py --signoff $(SIGNOFF_OUT) --ir-limits $(BUILD)/checks/ir_limits.log \
+	  --idle-power $(BUILD)/checks/idle_power/power.log --run $(RUN) --commit $(COMMIT) --out doc/results.rst
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow
