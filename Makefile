@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/wola_chip.toml
 BUILD := build
 
-.PHONY: all test cases model-test afe-views bench mutants early signoff clean
+.PHONY: all test cases model-test afe-views bench mutants mutant-proofs early signoff clean
 
 all: test
 
@@ -26,6 +26,13 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+# a surviving mutant of the butterfly's saturation test, proved to change no output; bit 15 does
+# change the test, so the same proof must fail there
+SATURATE_PROOF = read_verilog -sv tests/saturate_bit_proof.sv; chparam -set BIT $(1) saturate_bit_proof; prep -top saturate_bit_proof; sat -prove same 1 -verify
+mutant-proofs:
+	yosys -q -p '$(call SATURATE_PROOF,7)'
+	! yosys -q -p '$(call SATURATE_PROOF,15)' > /dev/null 2>&1
 
 test: model-test
 	$(PYTHON) tests/analog_spef_test.py
