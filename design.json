@@ -68,7 +68,8 @@
       "+test=tones",
       "+test=resets",
       "+test=minreset",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=rerun"
     ]
   },
   "spec": "doc/spec.rst",

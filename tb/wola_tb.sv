@@ -690,6 +690,47 @@ module wola_tb;
     end
   end
 
+  // a CTRL write whose last rising edge of SCLK is held until offset clk cycles after hold_start,
+  // or before the end of a hop as long as the last one when offset is negative
+  realtime hold_start = 0;
+
+  task automatic ctrl_write_held(input logic [31:0] value, input int offset, input string what);
+    logic [31:0] sampled;
+    realtime target;
+    ctrl_value = value;
+    spi_open();
+    spi_bits(32'h02, 8, sampled);
+    spi_bits({16'h0000, ADDR_CTRL}, 16, sampled);
+    spi_bits(value >> 1, 31, sampled);
+    spi_mosi = value[0];
+    wait (hold_start > 0);
+    if (offset < 0) begin
+      if (busy_last < 2000 || busy_last > HOP_BUDGET)
+        fail($sformatf("%s: the hop before lasted %0d cycles", what, busy_last));
+      offset = busy_last + offset;
+    end
+    target = hold_start + real'(offset) * period_ns * 1ns;
+    if ($realtime + spi_half_ns * 1ns > target)
+      fail($sformatf("%s: CTRL write could not be held to %0d cycles into the hop", what, offset));
+    else
+      #(target - $realtime - spi_half_ns * 1ns);
+    wait_ns(spi_half_ns);
+    spi_sclk = 1'b1;
+    spi_rises++;
+    spi_rise_time = $realtime;
+    wait_ns(spi_half_ns);
+    spi_sclk = 1'b0;
+    spi_close();
+    mix_log_add(value[4], din_slot0[31:16]);
+  endtask
+
+  // the start of the next hop sets hold_start
+  task automatic hold_for_hop();
+    wait (busy === 1'b0);
+    @(posedge busy);
+    hold_start = $realtime;
+  endtask
+
   // spi_miso must be 0 while spi_cs_n is high
   always @(posedge clk)
     if (armed && spi_cs_n === 1'b1 && $realtime - cs_rise_time > 20ns && spi_miso !== 1'b0)
@@ -1911,6 +1952,68 @@ module wola_tb;
     run_case("quiet", 0, 1'b0);
   endtask
 
+  // CTRL.run cleared and set again while hop `hop` runs, with no strobe after the one that made it
+  // due; the stream then restarts from pair 0 on a freshly cleared ring
+  task automatic rerun_in_hop(input int hop, input int clear_offset, input int set_offset, input string what);
+    logic [31:0] ctrl = ctrl_value;
+    reg_write(ADDR_STATUS, 32'hF00);
+    pair_count = 32 * hop;
+    wait_index(32 * hop - 8);
+    hold_start = 0;
+    fork
+      hold_for_hop();
+      begin
+        ctrl_write_held(ctrl & ~CTRL_RUN, clear_offset, what);
+        ctrl_write_held(ctrl | CTRL_RUN, set_offset, what);
+      end
+    join
+    note($sformatf("%s: CTRL.run cleared %0d and set %0d cycles into hop %0d", what, clear_offset, set_offset, hop));
+    check_receiver(0, 32 * hop - 1, {what, ", before"});
+    tdm_check_on = 1'b0;
+    rcv_armed = 1'b0;
+    strobe_period = 0;
+
+    // counts are read once the abandoned hop can no longer run, whenever it is counted
+    wait_busy_low(50000.0, what);
+    wait_status(STATUS_CLEAR_DONE | STATUS_RUNNING, STATUS_CLEAR_DONE | STATUS_RUNNING, 50000.0, what);
+    expect_reg(ADDR_DROP_COUNT, 32'd1, '1, {what, ": DROP_COUNT after the clear"});
+    expect_reg(ADDR_HOP_COUNT, 32'd0, '1, {what, ": HOP_COUNT after the clear"});
+    expect_reg(ADDR_STATUS, STATUS_HOP_DROPPED, STATUS_HOP_DROPPED, {what, ": STATUS.hop_dropped"});
+    rcv_count = 0;
+    pair_index = 0;
+    pair_count = case_strobes;
+    rcv_armed = 1'b1;
+    tdm_epoch_begin(2);
+    strobe_period = 4;
+  endtask
+
+  // rerun: CTRL.run set again in the forward passes of a hop, then in its overlap-add step
+  task automatic run_rerun();
+    watchdog_ns = 8.0e6;
+    first_reset();
+    read_case("workload");
+    load_memories();
+    start_epoch(CTRL_STREAM, 4, 2);
+
+    // the 512-cycle clear ends long before the hop would reach its overlap-add step
+    rerun_in_hop(3, 100, 860, "run set again in the forward passes");
+
+    // the overlap-add step is the last 520 cycles of a hop, as long as the hop before
+    pair_count = 32 * 13;
+    wait_pairs(32 * 12, "rerun second stream");
+    check_receiver(0, 32 * 12 - 1, "after run set again in the forward passes");
+    rerun_in_hop(13, -1060, -300, "run set again in the overlap-add step");
+
+    pair_count = 32 * 13;
+    wait_pairs(32 * 13, "rerun third stream");
+    wait_clk(200);
+    wait_busy_low(50000.0, "rerun third stream");
+    check_receiver(0, 32 * 13 - 1, "after run set again in the overlap-add step");
+    expect_reg(ADDR_HOP_COUNT, 32'd13, '1, "rerun: HOP_COUNT after the third stream");
+    expect_reg(ADDR_DROP_COUNT, 32'd1, '1, "rerun: DROP_COUNT after the third stream");
+    halt("rerun");
+  endtask
+
   task automatic dispatch();
     case (test_name)
       "workload": run_workload();
@@ -1922,6 +2025,7 @@ module wola_tb;
       "resets": run_resets();
       "minreset": run_minreset();
       "sweep": run_sweep();
+      "rerun": run_rerun();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   endtask
