@@ -77,8 +77,8 @@ export PDN_TCL = $(FLOW_DIR)/power_grid.tcl
 # 0.65 read -1.27 ns there, and -0.03 ns after repair
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/read_registers.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 

@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(WOLA_FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
 
-.PHONY: synth floorplan place cts grt route finish check-floorplan ci-place place-image
+.PHONY: synth floorplan place cts grt route finish check-floorplan ci-place place-image datapath-image
 synth floorplan place:
 	$(ORFS) $@
 
@@ -35,6 +35,11 @@ check-floorplan: place
 place-image: place
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_RESULTS)/3_place.png \
 	  openroad -no_init -gui -exit $(WOLA_FLOW_DIR)/save_image.tcl
+
+# the placed datapath: each complex multiplier and the rest of the butterfly
+datapath-image: place
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_RESULTS)/3_place_datapath.png \
+	  openroad -no_init -gui -exit $(WOLA_FLOW_DIR)/datapath_image.tcl
 
 # constraints of every mode and the supplies, on the placed design
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/wola_chip/$(FLOW_VARIANT)
