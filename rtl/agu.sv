@@ -13,6 +13,7 @@ module agu #(
   input  logic       hist_claim,
   input  logic       ola_claim,
   input  logic       queue_valid,
+  input  logic       flush,
   output logic       stall,
   output logic       hist_served,
   output logic       bank_valid,
@@ -143,6 +144,12 @@ module agu #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      slot_valid_q <= 1'b0;
+      hist_men_q <= 1'b0;
+      win_men_q <= 1'b0;
+      ola_men_q <= 1'b0;
+      gain_men_q <= 1'b0;
+    end else if (flush) begin
       slot_valid_q <= 1'b0;
       hist_men_q <= 1'b0;
       win_men_q <= 1'b0;

@@ -17,6 +17,7 @@ module mac (
   input  logic [31:0]      ola_rdata,
   input  logic [3:0][31:0] bank_rdata,
   input  logic             ola_claim,
+  input  logic             flush,
   output logic             wr_valid,
   output logic [7:0]       wr_index,
   output logic [1:0]       wr_rot,
@@ -66,6 +67,10 @@ module mac (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int s = 0; s < 7; s++) begin
+        valid_q[s] <= 1'b0;
+      end
+    end else if (flush) begin
       for (int s = 0; s < 7; s++) begin
         valid_q[s] <= 1'b0;
       end
@@ -227,6 +232,9 @@ module mac (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      tail_valid_q <= 1'b0;
+    end else if (flush) begin
       head_valid_q <= 1'b0;
       tail_valid_q <= 1'b0;
     end else if (head_free) begin

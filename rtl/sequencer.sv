@@ -43,7 +43,8 @@ module sequencer #(
   output logic [4:0]  exponent,
   output logic        en_dp,
   output logic        en_seq,
-  output logic        en_mac
+  output logic        en_mac,
+  output logic        step_stop
 );
 
   localparam logic [3:0] FuncEnd = 4'd0;
@@ -82,6 +83,7 @@ module sequencer #(
   logic        prog_q;
   logic        mute_q;
   logic        marked_q;
+  logic        hop_cleared_q;
   logic        window_done_q;
   logic [9:0]  served_q;
   logic        pending_q;
@@ -142,6 +144,9 @@ module sequencer #(
     end else if (sample_strobe && pending_q) begin
       pending_marked_next = 1'b1;
     end
+    if (!clear_done) begin
+      pending_next = 1'b0;
+    end
   end
 
   // macrocode word
@@ -150,14 +155,19 @@ module sequencer #(
   logic       word_inverse;
   logic [1:0] word_src;
   logic [1:0] word_dst;
-  logic       ola_abandon;
+  logic       hop_stale;
+  logic       decode_abandon;
 
   assign func = code_rdata[31:28];
   assign word_pass = code_rdata[27:26];
   assign word_inverse = code_rdata[20];
   assign word_src = code_rdata[19:18];
   assign word_dst = code_rdata[17:16];
-  assign ola_abandon = pending_next || !clear_done;
+
+  // a hop that was running or pending when a ring clear began never reaches the new ring
+  assign hop_stale = hop_cleared_q || !clear_done;
+  assign decode_abandon = hop_stale || (func == FuncOla && pending_next);
+  assign step_stop = step_kind_q == StepOla && !clear_done;
 
   // step loop
   logic slot_open;
@@ -198,12 +208,15 @@ module sequencer #(
   // drop pulses, at most two new ones a cycle
   logic       abandon;
   logic       halt_drop;
+  logic       clear_drop;
   logic [1:0] drop_events;
 
-  assign abandon = (state_q == Decode && func == FuncOla && ola_abandon)
+  assign abandon = (state_q == Decode && decode_abandon)
+                || step_stop
                 || (state_q == Drain && drained_q && step_kind_q == StepWindow && marked_q);
   assign halt_drop = state_q == HopEnd && !ctrl_run && pending_next;
-  assign drop_events = 2'(replace) + 2'(abandon) + 2'(halt_drop);
+  assign clear_drop = !clear_done && pending_q;
+  assign drop_events = 2'(replace) + 2'(abandon) + 2'(halt_drop) + 2'(clear_drop);
 
   // hop control
   logic start_now;
@@ -234,6 +247,7 @@ module sequencer #(
       prog_q <= 1'b0;
       mute_q <= 1'b0;
       marked_q <= 1'b0;
+      hop_cleared_q <= 1'b0;
       window_done_q <= 1'b0;
       served_q <= 10'd0;
       drained_q <= 1'b0;
@@ -272,13 +286,17 @@ module sequencer #(
       if (overwrite) begin
         marked_q <= 1'b1;
       end
+      if (busy_q && !clear_done) begin
+        hop_cleared_q <= 1'b1;
+      end
       if (hist_served && step_kind_q == StepWindow) begin
         served_q <= served_q + 10'd1;
       end
 
-      // counter pulses
-      drops_owed_q <= drops_owed_q + drop_events - 2'(drops_owed_q != 2'd0);
-      hop_dropped_q <= drops_owed_q != 2'd0;
+      // Drops owed are held until the clear is done, because the counters are
+      // kept at zero while the rings are cleared.
+      drops_owed_q <= drops_owed_q + drop_events - 2'(drops_owed_q != 2'd0 && clear_done);
+      hop_dropped_q <= drops_owed_q != 2'd0 && clear_done;
 
       case (state_q)
         Halted: begin
@@ -304,18 +322,18 @@ module sequencer #(
         end
 
         Decode: begin
-          case (func)
-            FuncEnd: begin
-              ended_done_q <= 1'b1;
-              busy_q <= 1'b0;
-              state_q <= HopEnd;
-            end
-            FuncWindow, FuncPass, FuncGain, FuncOla: begin
-              if (func == FuncOla && ola_abandon) begin
-                ended_done_q <= 1'b0;
+          if (decode_abandon) begin
+            ended_done_q <= 1'b0;
+            busy_q <= 1'b0;
+            state_q <= HopEnd;
+          end else begin
+            case (func)
+              FuncEnd: begin
+                ended_done_q <= 1'b1;
                 busy_q <= 1'b0;
                 state_q <= HopEnd;
-              end else begin
+              end
+              FuncWindow, FuncPass, FuncGain, FuncOla: begin
                 step_kind_q <= func[2:0];
                 step_start_q <= 1'b1;
                 pass_q <= word_pass;
@@ -331,13 +349,13 @@ module sequencer #(
                 sub_q <= 2'd0;
                 state_q <= Run;
               end
-            end
-            default: begin
-              pc_q <= pc_q + 9'd1;
-              code_men_q <= 1'b1;
-              state_q <= Fetch;
-            end
-          endcase
+              default: begin
+                pc_q <= pc_q + 9'd1;
+                code_men_q <= 1'b1;
+                state_q <= Fetch;
+              end
+            endcase
+          end
         end
 
         Run: begin
@@ -410,6 +428,16 @@ module sequencer #(
         end
       endcase
 
+      // The overlap-add step stops in the clear's first cycle, while the clear still
+      // holds the ring port, and step_stop empties the address and MAC pipelines.
+      if (step_stop) begin
+        code_men_q <= 1'b0;
+        step_kind_q <= StepNone;
+        ended_done_q <= 1'b0;
+        busy_q <= 1'b0;
+        state_q <= HopEnd;
+      end
+
       // a hop starts with its first macrocode fetch
       if (start_now) begin
         pc_q <= hop_entry;
@@ -417,6 +445,7 @@ module sequencer #(
         busy_q <= 1'b1;
         frame_q <= start_frame;
         marked_q <= start_marked;
+        hop_cleared_q <= 1'b0;
         window_done_q <= 1'b0;
         served_q <= 10'd0;
         prog_q <= prog_sel;

@@ -117,6 +117,7 @@ module wola_core #(
   logic [3:0]  frame;
   logic        prog;
   logic        mute;
+  logic        step_stop;
 
   // address generator
   logic        stall;
@@ -406,7 +407,8 @@ module wola_core #(
     .exponent     (exponent),
     .en_dp        (en_dp),
     .en_seq       (en_seq),
-    .en_mac       (en_mac)
+    .en_mac       (en_mac),
+    .step_stop    (step_stop)
   );
 
   agu #(
@@ -424,6 +426,7 @@ module wola_core #(
     .hist_claim (hist_claim),
     .ola_claim  (ola_claim),
     .queue_valid(queue_valid),
+    .flush      (step_stop),
     .stall      (stall),
     .hist_served(hist_served),
     .bank_valid (bank_valid),
@@ -494,6 +497,7 @@ module wola_core #(
     .ola_rdata  (ola_rdata),
     .bank_rdata (bank_rdata),
     .ola_claim  (ola_claim),
+    .flush      (step_stop),
     .wr_valid   (mac_wr_valid),
     .wr_index   (mac_wr_index),
     .wr_rot     (mac_wr_rot),
@@ -756,6 +760,10 @@ module wola_core #(
 
     assign twiddle_b_rdata = 32'd0;
   end
+
+  // from the second cycle of a ring clear the overlap-add step neither reads nor writes the ring
+  ola_clear_check: assert property (@(posedge clk_free)
+    !(ring_clear && $past(ring_clear)) || (!queue_valid && !eng_ola_men));
 
   // a pass's first read is sampled only after every write of the step before it
   pass_order_check: assert property (@(posedge clk_dp)
