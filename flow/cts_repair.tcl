@@ -136,6 +136,84 @@ $divider_clock disconnect
 $divider_clock connect $divider_net
 puts "divider clocked from [$divider_net getName], depth $divider_depth of $leaf_depth"
 
+# The pad registers of the ungated branch (irq, busy and the first stages of
+# the pad synchronizers) stand at the die's edge, up to 1,200 um from the
+# branch's trunks. Hung on a trunk they saw 536 ps clock edges (route-6), and
+# a buffer beside each on its trunk put irq 4.3 ns after the pad edge, which
+# leaves its 16 mA pad (4.55 ns into 10 pF) no room in the period. They get a
+# branch of their own instead: a buffer beside the root, fed where the
+# ungated branch is, and a chain of buffers at most 400 um apart to each pad
+# register, the last one beside it.
+set pad_branch_master [[ord::get_db] findMaster sg13g2_buf_16]
+set free_buffer [$block findInst clock_free_buffer]
+set pad_branch_feed [[$free_buffer findITerm A] getNet]
+lassign [centre_of [$free_buffer getBBox]] root_x root_y
+set pad_buffer [odb::dbInst_create $block $pad_branch_master clock_pad_buffer]
+$pad_buffer setLocation [expr { $root_x + [ord::microns_to_dbu 24] }] $root_y
+$pad_buffer setPlacementStatus PLACED
+[$pad_buffer findITerm A] connect $pad_branch_feed
+set pad_branch_net [odb::dbNet_create $block clock_pad]
+$pad_branch_net setSigType CLOCK
+[$pad_buffer findITerm X] connect $pad_branch_net
+
+proc on_free_branch { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    if { [$net getName] eq "clock_free" } { return 1 }
+    set driver [driver_of $net]
+    if { $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set pad_registers {}
+foreach pad [$block getInsts] {
+  if { ![string match sg13g2_IOPad* [[$pad getMaster] getName]] } { continue }
+  foreach iterm [$pad getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if { $net == "NULL" || $pin ni {p2c c2p} } { continue }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      set other_pin [[$other getMTerm] getName]
+      if { ![[$inst getMaster] isSequential] } { continue }
+      if { ($pin == "p2c" && $other_pin == "D") || ($pin == "c2p" && $other_pin == "Q") } {
+        if { [on_free_branch [[$inst findITerm CLK] getNet]] } { lappend pad_registers $inst }
+      }
+    }
+  }
+}
+
+set step [ord::microns_to_dbu 400]
+set chain_buffers 0
+foreach register $pad_registers {
+  lassign [centre_of [$register getBBox]] x y
+  set length [expr { abs($x - $root_x) + abs($y - $root_y) }]
+  set count [expr { max(1, int(ceil(double($length) / $step))) }]
+  set input $pad_branch_net
+  for { set index 1 } { $index <= $count } { incr index } {
+    incr chain_buffers
+    set buffer [odb::dbInst_create $block $pad_branch_master clock_pad_chain_$chain_buffers]
+    set fraction [expr { double($index) / $count }]
+    $buffer setLocation [expr { round($root_x + ($x - $root_x) * $fraction) }] \
+      [expr { round($root_y + ($y - $root_y) * $fraction) }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set input [odb::dbNet_create $block clock_pad_chain_net_$chain_buffers]
+    $input setSigType CLOCK
+    [$buffer findITerm X] connect $input
+  }
+  set clock_pin [$register findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $input
+  puts [format "pad register %s on the pad branch, %d buffers over %.0f um" [$register getName] $count \
+    [ord::dbu_to_microns $length]]
+}
+
+# registers far out on tree trunks
+source [file join [file dirname [info script]] clock_leaves.tcl]
+isolate_far_clock_pins 150 clock_leaf
+
 # Port budgets count from the mean arrival of the clock at its registers, so
 # the constraints are read again once the tree exists.
 set ::clock_tree_built 1

@@ -89,6 +89,10 @@ reason = "the 16 mA output pads' Liberty limits their pad pin to 2.1 pF, below t
 name = ["u_core.u_spi.spi_miso$_DFF_NN0_", "u_core.u_tdm.tdm_dout$_DFF_NN0_", "u_core.u_afe_if.afe_rcv[2]$_DFF_NN0_"]
 reason = "falling-edge registers, each clocked through a clock inverter: spi_miso and tdm_dout launch their pins on the falling edge of their bit clocks, and afe_rcv[2], of the word to the converter, lies on a port path in shift; the inverter sets them apart from the rising-edge port registers, and the timer times their port paths from their own arrival"
 
+[[timing.offset]]
+name = ["u_core.busy$_DFF_PN0_", "u_core.u_host.irq$_DFF_PN0_", "u_core.u_sync_mute.stage1_q$_DFF_PN0_", "u_core.u_sync_prog.stage1_q$_DFF_PN0_", "u_core.u_clk_rst.u_sync_cs.stage1_q$_DFF_PN0_"]
+reason = "pad registers of the ungated clk branch, each clocked through a buffer chain of its own from the root rather than from the tree's leaves: they stand up to 1,600 um from the branch's trunks at the die's edge, and irq and busy must be valid within one period of the clk pad's edge after 4.55 ns in their 16 mA pads, so they are clocked ahead of the tree and their port paths are timed from their own arrival"
+
 [[timing.analog_port]]
 name = ["mic0_p", "mic0_n", "mic1_p", "mic1_n", "rcv_p", "rcv_n", "vref", "mic_bias"]
 reason = "converter terminals, joined to their analog pads and to nothing digital"
