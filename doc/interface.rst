@@ -326,7 +326,7 @@ Contention and ordering
    * - chip reset during an SPI frame
      - the rest of that frame is ignored; the next frame after ``spi_cs_n`` has been high works
    * - ``CTRL.run`` set again while a hop still runs (after it was cleared)
-     - the ring clear starts at once; that hop is abandoned and counted once in ``DROP_COUNT``: it starts no overlap-add step, or a running one stops in the clear's first cycle, so it writes nothing into the overlap-add ring after the clear has begun and every entry is zero when ``STATUS.clear_done`` is set
+     - the ring clear starts at once; that hop is abandoned and counted once in ``DROP_COUNT``: it starts no overlap-add step, or a running one stops in the clear's first cycle, so it writes nothing into the overlap-add ring after the clear has begun and every entry is zero when ``STATUS.clear_done`` is set; a hop pending at that moment is dropped and counted too, and the counts show once the clear is done
    * - core reset during a hop
      - the hop stops at once; registers and memories keep their contents; the rings are cleared after release
    * - TDM enable cleared in mid-frame

@@ -761,6 +761,20 @@ window, history and overlap-add data, their addresses and the sequencer's
 control) reach the channel through its open west end and the gap between banks
 2 and 3.
 
+Complex multipliers
+-------------------
+
+Each complex multiplier takes about 83,000 um2 of cells, a seventh of the
+logic, and its partial products are the channel's densest nets. Global
+placement puts each unit in a region of its own at one end of the channel
+(unit 0 at the east end, unit 1 at the west end), as tall as the channel and
+as wide as the unit's cells need at 55% utilization, about 440 um. A unit is
+its registers and the logic in their fan-in, without the operand registers'
+inputs, which come from the butterfly in the middle of the channel. The
+regions guide global placement only and are removed after it, because the
+legalizer keeps every cell outside a region's group out of the region, and
+repair and tree buffers join no group.
+
 Read paths
 ----------
 
@@ -812,6 +826,18 @@ buffer in the channel, which feeds the four root gates and the ungated branch.
 Each SRAM clock pin has a buffer of its own beside the pin, fed from the tree
 net two levels above the nearest leaf buffer, so that the SRAM is clocked about
 one buffer ahead of its registers and no register shares the SRAM's clock net.
+The pad registers of the ungated branch (``irq``, ``busy`` and the first
+stages of the three pad synchronizers) stand up to 1,600 um from that
+branch's trunks. After the tree is built they get a branch of their own: a
+buffer beside the root, fed where the ungated branch is, and a chain of
+buffers at most 400 um apart to each of them, the last one beside the
+register. Their clock then arrives about 2 ns after the pad edge, ahead of
+the tree's leaves, which leaves the 16 mA output pads (4.55 ns into 10 pF at
+the slow corner) room within the period, and each clock pin sees a sharp
+edge. Every other register that hangs on a trunk net more than 150 um from
+its driver gets a buffer of the trunk's type beside it, so that its clock pin
+sees at most 150 ps at the typical corner and it has as many tree levels as
+its neighbours.
 
 Analog routes
 -------------
@@ -842,16 +868,22 @@ outside every cell.
 Post-route ECO
 --------------
 
-After the flow's own routing, a scripted ECO stage reads the finished
-database with parasitics extracted in a session of its own at each corner's
-RC (10% either side of nominal), since extraction rewrites the wires that it
-reads. In func it repairs slew, capacitance and fanout with a 10% margin,
-splits any clock net that drives more than 8 loads, gives each register that
-hangs on a tree trunk over 150 um from its driver a tree buffer of its own,
-sizes up the driver of each net still over its slew or capacitance limit and
-buffers it halfway to loads over 100 um away, then repairs setup and hold
-with 0.1 ns; then it repairs hold with 0.1 ns in the shift and capture modes.
-It legalizes only the new and resized cells, removes the wires of the nets
-that the repair touched, routes every net globally again, and lets the
-detailed router start from the wires that are kept. Its result is the
-database and GDS that sign-off reads.
+After the flow's own routing, a scripted ECO stage repairs the finished
+database in rounds. Each round reads its input with parasitics extracted in a
+session of its own at each corner's RC (10% either side of nominal), since
+extraction rewrites the wires that it reads. In func it repairs slew,
+capacitance and fanout with a 10% margin, splits any clock net that drives
+more than 8 loads, gives each register that hangs on a tree trunk over 150 um
+from its driver a tree buffer of its own, sizes up the driver of each net
+still over its slew or capacitance limit and buffers it halfway to loads over
+100 um away, gives each macro input still over its slew limit a driver beside
+the pin, then repairs setup and hold with 0.1 ns; then it repairs hold with
+0.1 ns in the shift and capture modes. It legalizes only the new and resized
+cells, removes the wires of the nets that the repair touched, routes every net
+globally again, and lets the detailed router start from the wires that are
+kept. The result is extracted again in a session of its own and timed in
+every mode. A second round runs on the first's result only where the first
+leaves a setup or hold miss or a slew or capacitance violation, and it is kept
+only if it lowers the summed negative slack without adding electrical
+violations, or lowers the violations without worse slack. The kept round's
+database and GDS are what sign-off reads.

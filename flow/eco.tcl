@@ -8,7 +8,7 @@
 # from which the flow's final report and GDS steps take over.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_BASE)/6_final.odb
+read_db $::env(ECO_ODB)
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_CONSTRAINTS)/func.sdc
@@ -20,14 +20,6 @@ source $::env(FASTROUTE_TCL)
 
 # parasitics of the routed wires at each corner's RC, about 10% either side
 # of nominal, as the hand-off views take them
-proc extract_corners { stem } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -res_factor 1.10 -cc_factor 1.10 -gndc_factor 1.10
-  write_spef $::env(RESULTS_DIR)/${stem}_slow.spef
-  adjust_rc -res_factor [expr { 0.90 / 1.10 }] -cc_factor [expr { 0.90 / 1.10 }] -gndc_factor [expr { 0.90 / 1.10 }]
-  write_spef $::env(RESULTS_DIR)/${stem}_fast.spef
-}
 proc read_corners { stem } {
   read_spef -corner slow $::env(RESULTS_DIR)/${stem}_slow.spef
   read_spef -corner fast $::env(RESULTS_DIR)/${stem}_fast.spef
@@ -135,55 +127,10 @@ proc split_clock_fanout { limit } {
 }
 split_clock_fanout 8
 
-# A register hung on a trunk net of the tree, far from its driver, gets a
-# slow clock edge: route-5 had 9 MAC registers at 591 ps against 150 ps at
-# the typical corner, one 360 um from its trunk buffer, whose other loads are
-# leaf buffers. Such a register (over 150 um away on a net that also drives
-# tree buffers) gets a buffer of the trunk's type beside it, which also gives
-# it the same number of tree levels as its neighbours. The free-running
-# branch is left alone: its pad registers sit at the pads by design, their
-# clock latency set for the port budgets.
-proc isolate_far_clock_pins { distance } {
-  set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu $distance]
-  set count 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" || [string match *clock_free* [$net getName]] } {
-      continue
-    }
-    set driver ""
-    set registers {}
-    set tree 0
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      } elseif { [[[$iterm getInst] getMaster] isSequential] } {
-        lappend registers $iterm
-      } else {
-        incr tree
-      }
-    }
-    if { $driver eq "" || $tree == 0 } {
-      continue
-    }
-    set cell [[[$driver getInst] getMaster] getName]
-    lassign [[$driver getInst] getLocation] dx dy
-    foreach iterm $registers {
-      lassign [[$iterm getInst] getLocation] x y
-      if { abs($x - $dx) + abs($y - $dy) <= $reach } {
-        continue
-      }
-      incr ::eco_buffers
-      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-        -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_clock_leaf_$::eco_buffers -net_name eco_clock_leaf_net_$::eco_buffers
-      incr count
-    }
-  }
-  puts "ECO: $count registers far out on tree trunks given a buffer of their own"
-}
-isolate_far_clock_pins 150
+# registers far out on tree trunks, the free-running branch's pad registers
+# included, since a pad register's edge counts as much as its latency
+source [file join [file dirname [info script]] clock_leaves.tcl]
+isolate_far_clock_pins 150 eco_clock_leaf
 
 
 # With extracted parasitics and no estimate, the resizer cannot build a
@@ -281,6 +228,44 @@ proc repair_electrical {} {
   puts "ECO: slew and capacitance, $resized drivers sized up and $buffered buffers inserted"
 }
 repair_electrical
+
+# A macro input still over its slew limit (route-6: the twiddle SRAM's
+# A_DIN[28], 0.85 ns against 0.48 ns, on a host write bus shared by four
+# SRAMs) gets a driver of its own beside the pin.
+proc buffer_macro_inputs {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -violators -digits 3
+  }
+  set count 0
+  set done [dict create]
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if { $inst eq "NULL" || [[$inst getMaster] getType] ne "BLOCK" || [dict exists $done $inst_name/$pin_name] } {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if { $iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    dict set done $inst_name/$pin_name 1
+    set box [$iterm getBBox]
+    set macro [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { [$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ?
+                  [$macro yMin] - [ord::microns_to_dbu 6] : [$macro yMax] + [ord::microns_to_dbu 2] }]
+    incr ::eco_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$iterm getNet] getName]] \
+      -load_pins [get_pins $inst_name/$pin_name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_macro_pin_$::eco_buffers -net_name eco_macro_pin_net_$::eco_buffers
+    incr count
+  }
+  puts "ECO: $count macro inputs over their slew limit given a driver beside the pin"
+}
+buffer_macro_inputs
 
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -repair_tns 100
@@ -420,9 +405,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# written before extraction, which drops the router's patches: route-5's
-# database, written after it, lost its min-area patches (9,751 markers)
+# The result is extracted and timed in a session of its own, since
+# extraction drops the router's patches: route-5's database, written after
+# it, lost its min-area patches (9,751 markers).
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-extract_corners eco_after
-read_corners eco_after
-eco_report "after repair and routing"

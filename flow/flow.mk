@@ -71,17 +71,47 @@ eco: $(FINAL_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds:
 	$(MAKE) --no-print-directory -C $(WOLA_ROOT_DIR) finish
 
-# Post-route ECO, a variant of its own: slew, capacitance, hold and setup
-# repair on the finished base database with its extracted parasitics, an
-# incremental route of the nets it touched, then the flow's own final report
-# and GDS steps on the result.
+# Post-route ECO, in rounds of a variant each: slew, capacitance, hold and
+# setup repair on the routed database with its extracted parasitics, an
+# incremental route of the nets it touched, then extraction and timing of the
+# result in a session of its own. A second round runs only where the first
+# leaves violations, and is kept only if it makes them better. The flow's own
+# final report and GDS steps then run on the kept round.
+ECO_ROUNDS = $(FLOW_WORK)/results/ihp-sg13g2/wola_chip/$(ECO_VARIANT)_round
+ECO_VIOLATIONS = awk '($$1 ~ /_wns$$/ && $$2 < 0) || ($$1 ~ /^(slew|capacitance)$$/ && $$2 > 0) { found = 1 } END { exit !found }'
+ECO_SCORE = awk '$$1 ~ /_tns$$/ { tns += $$2 } $$1 ~ /^(slew|capacitance)$$/ { count += $$2 } END { printf "%.3f %d\n", tns, count }'
+
+.PHONY: eco-round
+eco-round:
+	mkdir -p $(ECO_ROUNDS)_$(ROUND)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)_round_$(ROUND) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_extract ECO_ODB=$(ECO_INPUT) ECO_STEM=eco_before
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)_round_$(ROUND) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_ODB=$(ECO_INPUT) ECO_CONSTRAINTS=$(WOLA_ROOT_DIR)/constraints
+	test -e $(ECO_ROUNDS)_$(ROUND)/6_1_fill.odb
+	rm -f $(ECO_ROUNDS)_$(ROUND)/eco_summary.txt
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)_round_$(ROUND) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=6_2_eco_check ECO_ODB=$(ECO_ROUNDS)_$(ROUND)/6_1_fill.odb ECO_STEM=eco_after \
+	  ECO_SUMMARY=$(ECO_ROUNDS)_$(ROUND)/eco_summary.txt ECO_CONSTRAINTS=$(WOLA_ROOT_DIR)/constraints
+	test -s $(ECO_ROUNDS)_$(ROUND)/eco_summary.txt
+	cat $(ECO_ROUNDS)_$(ROUND)/eco_summary.txt
+
 $(FINAL_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/eco.tcl $(WOLA_FLOW_DIR)/eco_extract.tcl \
-  $(WOLA_FLOW_DIR)/analog_wires.tcl $(MODE_SDCS)
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
-	  ECO_BASE=$(FLOW_RESULTS)
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_BASE=$(FLOW_RESULTS) ECO_CONSTRAINTS=$(WOLA_ROOT_DIR)/constraints
-	test -e $(FINAL_RESULTS)/6_1_fill.odb
+  $(WOLA_FLOW_DIR)/clock_leaves.tcl $(WOLA_FLOW_DIR)/analog_wires.tcl $(MODE_SDCS)
+	$(MAKE) --no-print-directory -C $(WOLA_ROOT_DIR) eco-round ROUND=1 ECO_INPUT=$(FLOW_RESULTS)/6_final.odb
+	kept=1; \
+	if $(ECO_VIOLATIONS) $(ECO_ROUNDS)_1/eco_summary.txt; then \
+	  $(MAKE) --no-print-directory -C $(WOLA_ROOT_DIR) eco-round ROUND=2 ECO_INPUT=$(ECO_ROUNDS)_1/6_1_fill.odb || exit 1; \
+	  read tns1 count1 < <($(ECO_SCORE) $(ECO_ROUNDS)_1/eco_summary.txt); \
+	  read tns2 count2 < <($(ECO_SCORE) $(ECO_ROUNDS)_2/eco_summary.txt); \
+	  if awk -v a=$$tns1 -v b=$$tns2 -v m=$$count1 -v n=$$count2 'BEGIN { exit !((b > a && n <= m) || (b >= a && n < m)) }'; then \
+	    kept=2; \
+	  else \
+	    echo "ECO: round 2 (TNS $$tns2 ns, $$count2 electrical) made nothing better than round 1 (TNS $$tns1 ns, $$count1), round 1 kept"; \
+	  fi; \
+	fi; \
+	echo "ECO: round $$kept kept"; \
+	mkdir -p $(FINAL_RESULTS) && cp $(ECO_ROUNDS)_$$kept/6_1_fill.odb $(ECO_ROUNDS)_$$kept/eco_summary.txt $(FINAL_RESULTS)/
 	cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
