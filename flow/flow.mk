@@ -50,7 +50,8 @@ ci-place: place
 
 # sealed and filled layout: the kit's seal ring and TopMetal fill, the
 # project's Metal1 to Metal5 fill, then Activ and GatPoly fill outside every
-# cell, all in the top cell
+# cell, all in the top cell except the fill over the converter's outline,
+# which moves to a cell of its own
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
 KIT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
@@ -80,7 +81,8 @@ $(FINAL_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/eco.t
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
-$(SEALED_GDS): $(FINAL_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/device_fill.py $(WOLA_FLOW_DIR)/metal_fill.py
+$(SEALED_GDS): $(FINAL_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/device_fill.py $(WOLA_FLOW_DIR)/metal_fill.py \
+  $(WOLA_FLOW_DIR)/converter_fill.py
 	mkdir -p $(FILL_WORK)
 	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(SEAL_SIDE) -rd height=$(SEAL_SIDE) \
 	  -rd input=$< -rd output=$(FILL_WORK)/sealed.gds
@@ -93,7 +95,9 @@ $(SEALED_GDS): $(FINAL_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/device_fill.py $(WO
 	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FILL_WORK)/outline_filled.gds \
 	  -rd no_metal -rd no_topmetal $(FILL_WORK)/outline.gds
 	klayout -b -r $(WOLA_FLOW_DIR)/device_fill.py -rd mode=merge -rd chip=$(FILL_WORK)/metal_filled.gds \
-	  -rd fill=$(FILL_WORK)/outline_filled.gds -rd out=$@
+	  -rd fill=$(FILL_WORK)/outline_filled.gds -rd out=$(FILL_WORK)/filled.gds
+	klayout -b -r $(WOLA_FLOW_DIR)/converter_fill.py -rd chip=$(FILL_WORK)/filled.gds -rd out=$@ \
+	  -rd lef=$(WOLA_ROOT_DIR)/views/afe/afe.lef
 
 # hand-off views: layout, abstract, netlist and constraints, and timing and
 # parasitics at each corner
