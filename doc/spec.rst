@@ -815,9 +815,16 @@ Fill
 Metal1 to Metal5 fill is the project's: 4 um squares 1 um apart in free areas
 (64% of them) and 1 um squares in what they leave, 0.42 um from any metal of
 the layer and 1 um from TRANS, inside the seal ring and over the converter's
-outline too. The converter's layout must replace the fill over its outline
-when it is merged. TopMetal fill is the kit's, and Activ and GatPoly fill lies
-outside every cell.
+outline too, except in a 6 um band inside the outline that holds the
+converter's pins. TopMetal fill is the kit's, and Activ and GatPoly fill lies
+outside every cell that has a layout. The converter's cell is empty in the
+GDS, so every layer is filled over its outline.
+
+Fill lies in the top cell, except the fill that overlaps the converter's
+outline, which is placed in cell ``afe_fill``. Its single instance
+``u_afe_fill`` sits at the converter's corner, and fill arrays that cross the
+outline are split into rows there. Integration deletes ``u_afe_fill`` when it
+merges the converter's layout.
 
 Post-route ECO
 --------------
