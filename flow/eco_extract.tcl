@@ -14,43 +14,41 @@ write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.spef
 adjust_rc -res_factor [expr { 0.90 / 1.10 }] -cc_factor [expr { 0.90 / 1.10 }] -gndc_factor [expr { 0.90 / 1.10 }]
 write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_fast.spef
 
-if { ![info exists ::env(ECO_SUMMARY)] } {
-  return
-}
-
 # Timing of the result in every mode, from the parasitics just written: setup
 # and the electrical limits in func, hold in func, shift and capture. The
 # figures decide whether another round runs.
-set ::clock_tree_built 1
-set summary [dict create setup_wns 1e9 setup_tns 0.0 hold_wns 1e9 hold_tns 0.0 slew 0 capacitance 0]
-foreach mode {func shift capture} {
-  sta::clear_sta
-  read_sdc $::env(ECO_CONSTRAINTS)/$mode.sdc
-  if { $mode eq "func" } {
-    unset_case_analysis [get_ports scan_en]
+if { [info exists ::env(ECO_SUMMARY)] } {
+  set ::clock_tree_built 1
+  set summary [dict create setup_wns 1e9 setup_tns 0.0 hold_wns 1e9 hold_tns 0.0 slew 0 capacitance 0]
+  foreach mode {func shift capture} {
+    sta::clear_sta
+    read_sdc $::env(ECO_CONSTRAINTS)/$mode.sdc
+    if { $mode eq "func" } {
+      unset_case_analysis [get_ports scan_en]
+    }
+    set_propagated_clock [all_clocks]
+    read_spef -corner slow $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.spef
+    read_spef -corner fast $::env(RESULTS_DIR)/$::env(ECO_STEM)_fast.spef
+    # the timer's own units are seconds
+    set hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
+    set hold_tns [expr { [sta::total_negative_slack_cmd min] * 1e9 }]
+    puts [format "ECO check %s: hold %.3f ns, hold TNS %.3f ns" $mode $hold $hold_tns]
+    dict set summary hold_wns [expr { min([dict get $summary hold_wns], $hold) }]
+    dict set summary hold_tns [expr { [dict get $summary hold_tns] + $hold_tns }]
+    if { $mode eq "func" } {
+      dict set summary setup_wns [expr { [sta::worst_slack_cmd max] * 1e9 }]
+      dict set summary setup_tns [expr { [sta::total_negative_slack_cmd max] * 1e9 }]
+      report_check_types -max_slew -max_capacitance -violators -digits 3
+      dict set summary slew [sta::max_slew_violation_count]
+      dict set summary capacitance [sta::max_capacitance_violation_count]
+      puts [format "ECO check func: setup %.3f ns, setup TNS %.3f ns, %d slew and %d capacitance violations" \
+        [dict get $summary setup_wns] [dict get $summary setup_tns] [dict get $summary slew] \
+        [dict get $summary capacitance]]
+    }
   }
-  set_propagated_clock [all_clocks]
-  read_spef -corner slow $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/$::env(ECO_STEM)_fast.spef
-  # the timer's own units are seconds
-  set hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
-  set hold_tns [expr { [sta::total_negative_slack_cmd min] * 1e9 }]
-  puts [format "ECO check %s: hold %.3f ns, hold TNS %.3f ns" $mode $hold $hold_tns]
-  dict set summary hold_wns [expr { min([dict get $summary hold_wns], $hold) }]
-  dict set summary hold_tns [expr { [dict get $summary hold_tns] + $hold_tns }]
-  if { $mode eq "func" } {
-    dict set summary setup_wns [expr { [sta::worst_slack_cmd max] * 1e9 }]
-    dict set summary setup_tns [expr { [sta::total_negative_slack_cmd max] * 1e9 }]
-    report_check_types -max_slew -max_capacitance -violators -digits 3
-    dict set summary slew [sta::max_slew_violation_count]
-    dict set summary capacitance [sta::max_capacitance_violation_count]
-    puts [format "ECO check func: setup %.3f ns, setup TNS %.3f ns, %d slew and %d capacitance violations" \
-      [dict get $summary setup_wns] [dict get $summary setup_tns] [dict get $summary slew] \
-      [dict get $summary capacitance]]
+  set out [open $::env(ECO_SUMMARY) w]
+  dict for {name value} $summary {
+    puts $out "$name $value"
   }
+  close $out
 }
-set out [open $::env(ECO_SUMMARY) w]
-dict for {name value} $summary {
-  puts $out "$name $value"
-}
-close $out
