@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/wola_chip.toml
 BUILD := build
 
-.PHONY: all test cases model-test cmul-test afe-views pad-table results bench mutants mutant-proofs early signoff clean
+.PHONY: all test cases model-test cmul-test afe-views pad-table results bench mutants mutant-proofs mutant-proof-drain early signoff clean
 
 all: test
 
@@ -38,10 +38,20 @@ mutants:
 
 # a surviving mutant of the butterfly's saturation test, proved to change no output; bit 15 does
 # change the test, so the same proof must fail there
-SATURATE_PROOF = read_verilog -sv tests/saturate_bit_proof.sv; chparam -set BIT $(1) saturate_bit_proof; prep -top saturate_bit_proof; sat -prove same 1 -verify
+SATURATE_PROOF = read_verilog -sv tests/mutant_proofs/saturate_bit_proof.sv; chparam -set BIT $(1) saturate_bit_proof; prep -top saturate_bit_proof; sat -prove same 1 -verify
 mutant-proofs:
 	yosys -q -p '$(call SATURATE_PROOF,7)'
 	! yosys -q -p '$(call SATURATE_PROOF,15)' > /dev/null 2>&1
+
+# a surviving mutant of the sequencer, the Drain case match of the block exponent stuck at 1,
+# proved to change no output of the sequencer (abc pdr, about ten minutes, so outside make test)
+PROOF_WORK = $(BUILD)/mutant_proofs/drain_exponent
+mutant-proof-drain:
+	mkdir -p $(PROOF_WORK)
+	$(PYTHON) tests/mutant_proofs/drain_exponent.py rtl/sequencer.sv $(PROOF_WORK)/gold.sv $(PROOF_WORK)/mutated.sv
+	cp tests/mutant_proofs/drain_exponent_miter.sv tests/mutant_proofs/drain_exponent.sby $(PROOF_WORK)/
+	cd $(PROOF_WORK) && sby -f drain_exponent.sby
+	grep -q "DONE (PASS" $(PROOF_WORK)/drain_exponent/logfile.txt
 
 test: model-test cmul-test mutant-proofs
 	$(PYTHON) tests/analog_spef_test.py
