@@ -389,8 +389,11 @@ destroy_skewed_wires "before global routing"
 # Global routing of every net again, and the detailed router starts from the
 # wires that are kept. An incremental global route, open while the resizer
 # works, stopped repair_design after the test modes' hold repair (RSZ-0074,
-# no tree from global routes for a net that the repair changed).
-global_route
+# no tree from global routes for a net that the repair changed). The flow's
+# own arguments go with it: route-8's first round, with none, stopped on
+# congestion (GRT-0116) that the flow's extra iterations clear or leave to the
+# detailed router.
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 destroy_skewed_wires "after global routing"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 # rerouted nets can break the antenna rules again
