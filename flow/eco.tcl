@@ -390,19 +390,27 @@ destroy_skewed_wires "before global routing"
 # wires that are kept. An incremental global route, open while the resizer
 # works, stopped repair_design after the test modes' hold repair (RSZ-0074,
 # no tree from global routes for a net that the repair changed). The flow's
-# own arguments go with it: route-8's first round, with none, stopped on
-# congestion (GRT-0116) that the flow's extra iterations clear or leave to the
-# detailed router.
+# own arguments go with it, and Metal2 keeps less in reserve than in the base:
+# with the kept wires fixed, route-8's first round left 6 overflows after 30
+# extra iterations, and the antenna repair's incremental route then marked
+# its guides congested, which the detailed router refuses (DRT-0352).
+set_global_routing_layer_adjustment Metal2 0.4
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 destroy_skewed_wires "after global routing"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 # rerouted nets can break the antenna rules again
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  if { [catch {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  } message] } {
+    puts "ECO: antenna repair round [expr { $rounds + 1 }] stopped: $message"
+    break
+  }
   incr rounds
 }
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 source [file join [file dirname [info script]] analog_wires.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
