@@ -2,6 +2,7 @@
 import argparse
 import collections
 import csv
+import os
 import sys
 
 SIDES = ("west", "south", "east", "north")
@@ -97,7 +98,9 @@ parser.add_argument("document")
 parser.add_argument("--check", action="store_true", help="fail if the document differs from the table")
 args = parser.parse_args()
 
-text = render(read_pads(args.table), args.table)
+# the header names the table from the repository's root, wherever it is read from
+root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+text = render(read_pads(args.table), os.path.relpath(os.path.abspath(args.table), root))
 if args.check:
     try:
         current = open(args.document).read()
