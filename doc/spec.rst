@@ -891,6 +891,6 @@ globally again, and lets the detailed router start from the wires that are
 kept. The result is extracted again in a session of its own and timed in
 every mode. A second round runs on the first's result only where the first
 leaves a setup or hold miss or a slew or capacitance violation, and it is kept
-only if it lowers the summed negative slack without adding electrical
-violations, or lowers the violations without worse slack. The kept round's
+only if it lowers the summed negative slack, or leaves it as it was and
+lowers the slew and capacitance violations. The kept round's
 database and GDS are what sign-off reads.

@@ -76,7 +76,10 @@ $(FLOW_RESULTS)/6_final.gds:
 # setup repair on the routed database with its extracted parasitics, an
 # incremental route of the nets it touched, then extraction and timing of the
 # result in a session of its own. A second round runs only where the first
-# leaves violations, and is kept only if it makes them better. The flow's own
+# leaves violations, and is kept only if it lowers the summed negative slack,
+# or leaves it and lowers the slew and capacitance violations; timing comes
+# first, since route-8's second round met setup (-0.319 ns before) with five
+# more slew violations and an earlier rule kept the first. The flow's own
 # final report and GDS steps then run on the kept round.
 ECO_ROUNDS = $(FLOW_WORK)/results/ihp-sg13g2/wola_chip/$(ECO_VARIANT)_round
 ECO_VIOLATIONS = awk '($$1 ~ /_wns$$/ && $$2 < 0) || ($$1 ~ /^(slew|capacitance)$$/ && $$2 > 0) { found = 1 } END { exit !found }'
@@ -105,7 +108,7 @@ $(FINAL_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/eco.t
 	  $(MAKE) --no-print-directory -C $(WOLA_ROOT_DIR) eco-round ROUND=2 ECO_INPUT=$(ECO_ROUNDS)_1/6_1_fill.odb || exit 1; \
 	  read tns1 count1 < <($(ECO_SCORE) $(ECO_ROUNDS)_1/eco_summary.txt); \
 	  read tns2 count2 < <($(ECO_SCORE) $(ECO_ROUNDS)_2/eco_summary.txt); \
-	  if awk -v a=$$tns1 -v b=$$tns2 -v m=$$count1 -v n=$$count2 'BEGIN { exit !((b > a && n <= m) || (b >= a && n < m)) }'; then \
+	  if awk -v a=$$tns1 -v b=$$tns2 -v m=$$count1 -v n=$$count2 'BEGIN { exit !(b > a || (b == a && n < m)) }'; then \
 	    kept=2; \
 	  else \
 	    echo "ECO: round 2 (TNS $$tns2 ns, $$count2 electrical) made nothing better than round 1 (TNS $$tns1 ns, $$count1), round 1 kept"; \
