@@ -230,11 +230,12 @@ Fill over the outline
 ~~~~~~~~~~~~~~~~~~~~~
 
 The project's Metal1 to Metal5 fill covers the converter's outline too, apart
-from a 6 um band inside the outline that holds every pin. The fill over the
-outline is held in a cell of its own, ``afe_fill``, placed once in the top
-cell, and that instance must be deleted when the converter's layout is
-merged. TopMetal fill is the kit's and is not part of ``afe_fill``. Activ and
-GatPoly fill lies outside every cell, so none of it lies over the outline.
+from a 6 um band inside the outline that holds every pin. The converter's
+cell is empty in the GDS, so the kit's TopMetal, Activ and GatPoly fill cover
+its outline as well. Every fill shape that overlaps the outline, on every
+layer, is held in a cell of its own, ``afe_fill``, placed once in the top
+cell as ``u_afe_fill`` at the converter's corner, and that instance must be
+deleted when the converter's layout is merged.
 
 After the merge the kit's density rules apply to the whole chip. Each of
 Metal1 to Metal5 must cover 25% to 75% (fill included) of any 800 x 800 um
