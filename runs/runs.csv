@@ -8,3 +8,4 @@ route-4,detailed routing (stopped),-0.26 (after the clock tree); -3.19 / -0.66 (
 route-5,ECO variant sealed and filled; whole sign-off,-0.10 (after the clock tree); -1.27 / -0.03 (global route before / after repair); -1.31 (flow's base report); -0.48 (sign-off slow corner after the ECO),-13.2 (flow); -3.08 (sign-off),-0.38 (sign-off; 70 to 258 endpoints),0,0 router markers after the ECO's full reroute; decks in signoff-route-5.rst,637466 cells + 1051562 macros at placement; utilization 53.9%,afe9f3a (base) and 00891d5 / 803b738 / e6c91d2 (ECO and GDS)
 route-6,ECO variant sealed and filled; whole sign-off in one make,-0.024 / -0.143 / -0.736 (ECO's own view: repair / func read again / after routing); -0.79 (sign-off slow corner),-4.84 (ECO after routing); -6.00 (sign-off),-0.031 (sign-off fast corner; 1 endpoint),0,0 router markers; routing and DRC clean (their old pending rows still listed),cell_area_um2 713542 (sign-off's figure),afe9f3a (base as route-5) and a1f0ef4 (ECO; GDS; sign-off)
 route-7,global route (detailed routing stopped),-0.032 / +0.103 (global route before / after repair),0.00 (global route),-0.077 (global route; scan_in0 to afe_rcv[12]),0,not reached,567036 cells + 1051562 macros at placement; utilization 51.7%,ab91038 (RTL without 1a84778) with the tree of 6bf1c10
+route-8,ECO round 2 sealed and filled; sign-off without drc's last deck,+0.016 (sign-off slow corner); +0.051 (ECO check),0.00 (ECO check),-0.060 (sign-off fast corner; 10 endpoints),0,router 0; drc decks finished clean but extra0 not finished,566076 cells + 1051562 macros at placement; utilization 51.7%,4eb5413 (base) with the ECO of 3d6821f

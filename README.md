@@ -8,60 +8,72 @@ from one of two listening programs, and rebuilds the signal by inverse
 transform and overlap-add. Processed channel 0 goes back to the converter's
 receiver, and both channels go out on a TDM port. A host loads macrocode,
 windows, twiddles and gains over SPI. The chip is one flat level, `wola_chip`:
-a 56-pad ring, ten SRAMs, the converter black box and about 50,000 placed standard
+a 56-pad ring, ten SRAMs, the converter black box and about 49,000 placed standard
 cells.
 
 ![routed chip](runs/layout.png)
 
-The picture is the routed chip of run route-6 after the post-route ECO, as
-the flow's final report draws it (base of commit afe9f3a, as route-5's;
-ECO, GDS and sign-off of commit a1f0ef4). **The design is not signed off.**
-The whole sign-off (`make signoff SIGNOFF_ARGS='-j 8 --record'`, which runs
-the ECO, the flow's final report and GDS, the seal and fill, `signoff run
-signoff/wola_chip.toml` and then the project's own checks) ran on route-6
-at commit a1f0ef4 and ends SIGNOFF FAIL: 23 checks pass; routing and drc fail only because their
-pending rows from route-5 were still listed (nothing fails under them, and
-the rows were removed after the run; `signoff run --only routing` on the
-same database then passed, 6 of 6 items, and drc has not been run again); parasitics (a 'tool:' item, with the
-project's stand-in check passing), slack, clocks and electrical are open. Every other check
-that fails stands in `signoff/pending` with its figure. runs/signoff.csv
-holds that run's figures and runs/signoff-route-6.rst its lines.
+The picture is the routed chip of run route-8 after the post-route ECO, as
+the flow's final report draws it. Route-8 is `make signoff
+SIGNOFF_ARGS='-j 8 --record'` in a clean clone, started at commit 4eb5413.
+Its ECO stage stopped three times on faults of its own scripts (fixed by
+commits e3f77b3, fbf660e and ce6e03f; 04f39c9 changed the round check's
+counts), and each time the same `make` was started again from the base it
+had built. The round rule of the time then kept the first ECO round, whose
+setup was worse, so the run was stopped, the rule corrected (3d6821f), the
+second round's database taken by hand as the corrected rule decides, and the
+final report, GDS and `make signoff` run on from there (runs/route-8.rst).
+No clean checkout of the final commit has run `make signoff` in one piece.
+**The design is not signed off.** The whole sign-off of route-8 (`signoff run
+signoff/wola_chip.toml`, then the project's own checks) had not ended when this was written: every check but drc had reported when this was written, and drc had finished its density, front, wells, back and four extra decks (all clean but for the 818 bond-pad markers inside black boxes, which sign-off does not count) with one deck, extra0, still running. Setup now
+meets at every corner (+0.016 ns at the slow corner, on a sequencer-to-bank-port
+path; the complex multipliers' own paths have +0.84 ns), the clock checks
+pass, and three checks stay open in `signoff/pending`: hold at the fast
+corner (-0.060 ns on 10 endpoints of the butterfly's saturation stage),
+electrical (bank 3's address and bit-mask pins, the test_mode pad's
+core-side pin, two capacitance pins) and the tool row for the analog nets'
+parasitics; two of the project's checks fail, capture-mode hold at the fast
+corner (-0.102 ns) and the analog-parasitics stand-in. runs/route-8.rst and
+runs/signoff-route-8.rst hold the run's lines; runs/signoff.csv and
+doc/results.rst still hold route-6's figures, since route-8's report was not
+written by this commit.
 
-A clean clone of commit 9820d0e (with its older ECO) ran `make signoff` in
-one piece, from synthesis to the project's checks (runs/signoff-clean.rst);
-its base's final netlist equals route-5's byte for byte.
-
-**RTL freeze:** the RTL is frozen at commit d616f86. A later RTL change
-needs a reason from a report, a review finding or a failing test.
+**RTL freeze:** the RTL is frozen at commit fbc029a, after one batch of
+changes to the RTL frozen at d616f86, each with its reason: the complex
+multiplier restructured as radix-4 Booth digits and a carry-save tree
+(commit 3eef151; route-6's setup misses, all in its partial products), and
+a hop caught by a ring clear abandoned (commit 1a84778; the bench's
+`+test=rerun`, which failed on the old RTL). A later RTL change needs a
+reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 (`bench_hop_cycles`) | whole sign-off, a1f0ef4 |
-| bench runs on the RTL | all pass | 9 of 9 (bench passes, 14 of 14 items) | whole sign-off, a1f0ef4 |
-| coverage | 90% of lines and branches | 99.2% of lines (965 of 973), 98.4% of branches (423 of 430) | whole sign-off, a1f0ef4 |
-| mutants | as the lock's bars | 27 of 30 (1 more proved equivalent) and 16 of 20 (2 more proved equivalent) caught; 7 survivors, listed below | whole sign-off, a1f0ef4 |
-| gate simulation, equivalence, RTL match, crossings, structure | pass | pass (gate simulation 18 of 18, RTL match 7 of 7) | route-6 |
-| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | -0.79 ns on 17 of 7,747 endpoints (complex multipliers); outputs meet | route-6 |
-| hold, every corner and mode | >= 0 | -0.031 ns on 1 endpoint at the fast corner (func and shift); slow and typical meet | route-6 |
-| slew, capacitance, fanout | Liberty's and the SDC's | 21 pins over slew at the slow corner (4.73 ns), 12 over capacitance (385 fF); fanout passes | route-6 |
-| clock-pin slew at the typical corner, port skew | 150 ps; 1.5 ns (shift) | 536 ps on 4 of 3,640 pins (pad registers on the free-running branch); port skew passes, three falling-edge registers listed as clocked apart | route-6 |
-| port budgets, constraints and exceptions | as the limits | sdc, constrained, exceptions and corners pass | route-6 |
-| parasitics of every loaded net | all | the eight analog terminal nets reported partly annotated: sign-off's extraction drops their bond pad pins ('tool:' item); `make analog-spef` passes the rest of each | route-6 |
-| utilization | 53% | 53.9% at placement | route-6 (`make check-floorplan`) |
-| die | square, about 2,500 um | 2,496 um, core 1,770 um | route-6 |
-| global-route overflow, router markers, antennas | 0 | overflow 0 in the base's global route (the ECO's global route runs without a report); 0 router markers after the ECO; 0 by check_antennas, and antenna passes | route-6 |
-| routing (opens, shorts), LVS | clean | routing passes (6 of 6 items, `--only routing` after the old row's removal); LVS passes (27 of 27 items) | route-6 |
-| DRC (KLayout, main and density rules) | clean | clean (nothing under its old pending row); 818 markers inside black boxes where a bond pad meets its I/O cell, not counted by sign-off | route-6 |
-| static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.54% (6.44 mV), VSS 0.45% (5.39 mV) | route-6 |
-| full-load power (sign-off workload, typical) | recorded | 145.4 mW (power passes) | route-6 |
-| idle power | at most 15% of full load | 12.6% (4.939 of 39.179 mW of standard-cell power) | `make idle-power` on route-6 |
-| scan shift, four chains | pass | pass (4 chains of 910 registers) | `make scan-shift` on route-6 |
-| four-state reset check | no unknown control output | passes on the RTL and the routed netlist | `make xcheck` on route-6 |
-| capture-mode timing | >= 0 | setup +5.3 ns; hold +0.144 ns at the slow corner, -0.052 ns at the fast corner (u_bfly.order_q[4][1] to order_q[5][1], as in func); paths between clock domains meet | `make capture-timing` on route-6 |
-| current per grid segment | technology LEF's DC limits | pass (worst Metal1 rail at 34% of its limit) | `make ir-limits` on route-6 |
-| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | 25,189 / 34,063 / 43,090 core cells (Yosys, typical library, no buffers); 2 kept; size check passes (at most 62,000 core cells) | engine synthesis, 13456d2; route-6 |
+| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 (`bench_hop_cycles`) | route-8 sign-off |
+| bench runs on the RTL | all pass | 10 of 10 runs (bench passes, 15 of 15 items), `+test=rerun` among them | route-8 sign-off |
+| coverage | 90% of lines and branches | 99.2% of lines (981 of 989), 98.4% of branches (432 of 439) | route-8 sign-off |
+| mutants | as the lock's bars | 28 of 30 (2 more proved equivalent) and 15 of 20 caught; survivors listed below | route-8 sign-off |
+| gate simulation, equivalence, RTL match, crossings, structure | pass | pass (gate simulation 20 of 20, equivalence 6 of 6, RTL match 7 of 7, crossings 16 of 16) | route-8 sign-off |
+| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.016 ns (func; `u_seq.pass[1]` to `u_bank_port2.b_addr[2]`); the complex multipliers' own paths +0.84 ns; shift +4.67 ns | route-8 sign-off |
+| hold, every corner and mode | >= 0 | -0.060 ns at the fast corner on 10 endpoints (func and shift, the butterfly's saturation stage); +0.290 ns slow, +0.134 ns typical | route-8 sign-off |
+| slew, capacitance, fanout | Liberty's and the SDC's | 18 pins over slew at the slow corner (bank 3's B_ADDR[5] 1.93 ns against 0.60 ns; the test_mode pad's core-side pin 2.14 ns against 1.2 ns), 2 over capacitance (408 fF against 300 fF); fanout passes | route-8 sign-off |
+| clock-pin slew at the typical corner, port skew | 150 ps; 300 ps of the mean | clocks pass (19 of 19 items); eight registers listed as clocked apart (three falling-edge, five on the pad branch) | route-8 sign-off |
+| port budgets, constraints and exceptions | as the limits | sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3, corners 12 of 12 | route-8 sign-off |
+| parasitics of every loaded net | all | the eight analog terminal nets reported partly annotated ('tool:' item); `make analog-spef`, which stood in on route-6, now fails on five of them (mic0_p, mic0_n, mic1_p, mic1_n and vref have no port in sign-off's SPEF), not yet diagnosed | route-8 |
+| utilization | 53% | 51.7% at placement (the Booth multipliers are smaller than the ones the core was sized for) | route-8 (`make check-floorplan`) |
+| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2, core 1,770 um | route-8 (`make check-floorplan`) |
+| global-route overflow, router markers, antennas | 0 | overflow 0 in the base's and both ECO rounds' global routes; 0 router markers; antenna passes | route-8 |
+| routing (opens, shorts), LVS | clean | routing 6 of 6, LVS 27 of 27 (with the `afe_fill` cell) | route-8 sign-off |
+| DRC (KLayout, main and density rules) | clean | density, front, wells, back and four extra decks clean (818 bond-pad markers inside black boxes, not counted by sign-off); deck extra0 still running at this commit | route-8 sign-off |
+| static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.64% (7.73 mV), VSS 0.52% (6.18 mV) | route-8 |
+| current per grid segment | technology LEF's DC limits | pass (worst: a Metal1 VSS rail at 46% of its limit) | `make ir-limits` on route-8 |
+| full-load power (sign-off workload, typical) | recorded | power passes (5 of 5); its figure is in sign-off's report, which was not written by this commit | route-8 sign-off |
+| idle power | at most 15% of full load | 14.9% (5.590 of 37.421 mW of standard-cell power) | `make idle-power` on route-8 |
+| scan shift, four chains | pass | pass (chains of 880, 880, 881 and 880 registers) | `make scan-shift` on route-8 |
+| four-state reset check | no unknown control output | passes on the RTL and the routed netlist | `make xcheck` on route-8 |
+| capture-mode timing | >= 0 | setup +4.65 ns and hold +0.257 ns at the slow corner; hold -0.102 ns at the fast corner | `make capture-timing` on route-8 |
+| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | size check passes (2 of 2, at most 62,000 core cells); one multiplier 8,608 cells and `wola_core` 38,677 in Yosys at the typical corner without buffers, against 9,850 and 41,088 before the new freeze | route-8 sign-off |
 
 Figures rest on the SRAMs' and the converter's abstract views; the
 converter's supply current (1 mA) is an estimate of its views. The flow's
@@ -70,64 +82,78 @@ extracts its own.
 
 ## What is closed and what is open
 
-Closed: the specification, the interface specification and the review table
-(doc/); the bit-exact reference model and its cases; the full RTL at
-`NUM_CMUL` = 2, frozen; the self-checking bench; coverage and mutants in CI;
-the converter's LEF and Liberty with its supply pins as power pins; the
+Closed: the specification, the interface specification, the pad order, the
+integration notes, the results and the review table (doc/); the bit-exact
+reference model and its cases; the full RTL at `NUM_CMUL` = 2, frozen at
+fbc029a; the self-checking bench, with a run for `CTRL.run` set again while a
+hop runs; coverage and mutants in CI; the converter's LEF and Liberty; the
 constraints of the func, shift and capture modes; the flow from synthesis to
-a routed, sealed and filled GDS (pad ring, macro placement, power grid, pad
-registers, clock tree with a buffer per SRAM clock pin, four stitched scan
+a routed, sealed and filled GDS (pad ring placed from one pad table, macro
+placement, power grid, pad registers, each complex multiplier placed in a
+region of its own, clock tree with a buffer per SRAM clock pin and a branch
+of its own for the ungated branch's pad registers, four stitched scan
 chains, the analog terminals and converter supplies on their own Metal3
-routes, the post-route ECO stage and the project's metal fill); the
-floorplan check, the four-state reset check, the scan shift simulation,
-idle power, the current-limit, capture-timing and analog-parasitics
-scripts; routing and DRC (clean on route-6); the hand-off views (`make
-handoff`, built from route-6); the whole sign-off in both
-modes at every corner, recorded in runs/signoff.csv; `make signoff` in one
-piece from a clean clone (at commit 9820d0e).
+routes, the post-route ECO in rounds, the project's metal fill with the fill
+over the converter's outline in a cell of its own, `afe_fill`); the
+floorplan and pad-order check, the four-state reset check, the scan shift
+simulation, idle power, the current-limit, capture-timing and
+analog-parasitics scripts; the hand-off views and their read-back check;
+setup at every corner and the clock checks (route-8); CI green on a clean
+clone with an empty HOME at commit 3d6821f.
 
 Open (each in `signoff/pending` with its figure and cause):
 
-- Setup misses by 0.79 ns on 17 endpoints of the complex multipliers'
-  partial products at the slow corner (route-5: 0.48 ns on 13). The ECO's
-  resizer reached -0.024 ns in its own view, but it judges the nets that it
-  changes by wire load models (EST-0027) and routing gave the rest back; a
-  second ECO round on the routed result, or a shorter path in the
-  multipliers, is the next step.
-- Hold misses by 0.031 ns on one register pair at the fast corner
-  (u_bfly.order_q[4][1] to order_q[5][1]), and capture-mode hold by 0.052 ns
-  on the same pair and 0.019 ns on u_agu.slot_rot[1] to u_mac.rot_q[0][1];
-  the paths between clock domains now meet.
-- Slew over the limit on 21 pins and capacitance on 12 at the slow corner:
-  xor2 and xnor2 drivers in the complex multipliers, about 240 um from their
-  loads, with no larger size in the library, and the twiddle SRAM's A_DIN[28].
-- Clock-pin slew 536 ps against 150 ps on 4 pad registers on trunks of the
-  free-running branch, which the ECO leaves alone because that branch's
-  latency sets the port budgets.
+- Hold misses by 0.060 ns at the fast corner in func and shift on 10
+  endpoints, all in the butterfly's saturation stage (for example
+  `u_bfly.y_im_q[0][15]` to `u_bfly.g_two.y0_im_q[0][10]`). The ECO repaired
+  hold to +0.040 ns in its own extraction, and sign-off reads the fast corner
+  0.1 ns worse (route-6: 0.07 ns), so the ECO's hold margin of 0.1 ns is too
+  small; a larger margin in a third round is the next step.
+- Slew over the limit on 18 pins at the slow corner: bank 3's address and
+  bit-mask pins (B_ADDR[5] 1.93 ns against 0.60 ns), which face the channel
+  right under complex multiplier 0's region, so their nets detour round it,
+  and the test_mode pad's core-side pin (2.14 ns against 1.2 ns), which
+  drives its whole fanout; capacitance over on 2 pins (408 fF against 300 fF
+  on one fanout buffer, 650 fF against 600 fF on `u_bfly.op_w_q[0][11]`). A
+  channel kept free of the region in front of bank 3's pins, and a buffer
+  tree behind the test_mode pad, are the next steps.
+- Capture-mode hold misses by 0.102 ns at the fast corner (`make
+  capture-timing` on sign-off's extraction); setup and the slow corner meet.
+  The ECO's own check read +0.097 ns there, so the same extraction gap as in
+  func applies.
+- `make analog-spef`, the stand-in for the tool row below, fails on route-8:
+  sign-off's SPEF gives mic0_p, mic0_n, mic1_p, mic1_n and vref no port
+  (mic_bias, rcv_p and rcv_n pass). Not yet diagnosed; the second ECO round,
+  the first to route a database whose analog wires are already ordinary
+  wires, is the change since route-6 that touches them.
 - Sign-off reports the eight analog terminal nets partly annotated: its
   extraction drops each net's bond pad pin, whichever point of the wire names
-  it. The pending row starts with 'tool:'; `make analog-spef` stands in and
-  passes the port, pad and converter pins of all eight at every corner.
-- The whole sign-off of route-6 ended FAIL on routing and drc only because
-  their route-5 pending rows were still listed; the rows were removed after
-  it, and no whole run has been made since.
-- route-6's figures come from `make signoff` at commit a1f0ef4 on the base
-  database that the clean clone of commit 9820d0e reproduced; the clean clone
-  itself ran the older ECO.
-- The fill covers the converter's outline (outside a 6 um band that holds its
-  pins); the converter's layout must replace that fill when it is merged.
-- Surviving mutants: the gain memory's read enable during writes, lost resets
-  of two butterfly valid bits and of bank port 0's write enable, the
-  multipliers' load enable and bank 2's read hit; each changes nothing at the
-  ports (reasons in the commit that added their tests). A survivor new in
-  route-5's whole run, bit 7 of the butterfly's y_im_q stuck at 1 in its
-  saturation test (survivor 25), is equivalent by this reasoning, which no
-  tool has checked: the test `value > 32767` on an 18-bit signed value is
-  true exactly when bit 17 is 0 and bit 16 or bit 15 is 1, so forcing bit 7
-  changes no result, and no test can catch it; sign-off counted it as a
-  survivor, not as proved equivalent.
-- Known weakness: setting `CTRL.run` again while an overlap-add step is still
-  running lets that step add into the freshly cleared ring.
+  it. The pending row starts with 'tool:'; `make analog-spef` stood in and
+  passed the port, pad and converter pins of all eight on route-6.
+- Sign-off's drc on route-8 had one deck (extra0) still running when this was
+  written, so route-8 has no verdict line and no record in runs/signoff.csv.
+- No clean checkout of the final commit has run `make signoff` in one piece:
+  route-8's ECO stage was started again after each of its script fixes, and
+  its kept round was taken by hand once (runs/route-8.rst).
+- `signoff run --release` has not been run, and release 1.0 is not made.
+- Surviving mutants of the last mutants run (sign-off's draw): the gain
+  memory's read enable during writes (21), the butterfly's `valid_q` never
+  reset (25, 94), `op_valid_q[0]` stuck at 1 (93), bank port 0's `wr_men_q`
+  never reset (99) and bank 2's read hit forced (107) stay survivors, with
+  reasons from reading the RTL that no tool has checked and no test that
+  catches them. The sequencer's Drain case match stuck at 1 for the block
+  exponent (109) is proved to change no output (`make mutant-proof-drain`,
+  SymbiYosys, abc pdr, about ten minutes). Bit 7 of the saturation test's
+  operand (route-6's survivor 25, not drawn in the last run) is proved
+  equivalent by `make mutant-proofs`.
+- The bench's runs take 45 s together, over the 40 s that sign-off advises
+  for gate simulation and mutants.
+- Weaknesses found on the way: the ECO's resizer still judges the nets that
+  it changes by wire load models, so each round reads better than its routed
+  result (round 1: -0.067 ns in its view, -0.319 ns routed), and the second
+  round is what closed setup; the fill outside the converter's outline keeps
+  no distance from it, so the converter's own metal near its edge must be
+  checked against the fill at the merge.
 
 ## Using the repository
 
@@ -137,18 +163,21 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-test and the analog-parasitics check's self-test, then `signoff run --only lock,design,bench,coverage,mutants` (the test command) |
+| `make test` | model self-test, the multiplier's unit test, the saturation-bit proof, the analog-parasitics check's self-test, then `signoff run --only lock,design,bench,coverage,mutants` (the test command) |
 | `make cases` | rewrites tests/cases from the reference model |
 | `make place`, `make route`, `make finish` | the flow with OpenROAD-flow-scripts, into build/flow (variant `base`) |
-| `make eco`, `make sealed-gds` | the post-route ECO (variant `eco`), then seal ring and fill |
+| `make datapath-image` | the placed datapath, each complex multiplier in its own colour |
+| `make eco`, `make sealed-gds` | the post-route ECO in rounds (variants `eco_round_1`, `eco_round_2`, the kept one copied to `eco`), then seal ring and fill |
 | `make signoff` | the sealed GDS, then `signoff run signoff/wola_chip.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC into build/handoff |
-| `make ci-place check-floorplan early` | the flow's constraint and supply checks, the floorplan and scan check, and `signoff --early` |
+| `make handoff`, `make handoff-check HANDOFF_DIR=build/handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each mode into build/handoff, then each read back once |
+| `make results RUN=... COMMIT=...` | doc/results.rst from a whole sign-off's output |
+| `make pad-table` | doc/pads.rst from flow/pads.tsv, the one pad list that the ring and the floorplan check read |
+| `make ci-place check-floorplan early` | the flow's constraint and supply checks, the floorplan, pad-order and scan check, and `signoff --early` |
 | `make xcheck scan-shift idle-power ir-limits capture-timing analog-spef` | the project's own checks on the final netlist and sign-off's extraction |
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface specification, design review |
+| doc/ | specification, interface specification, pad order, integration notes, results, design review |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level bench and the converter's behavioural model |
 | model/ | reference model and the generator of tests/cases |
