@@ -153,7 +153,10 @@ Open (each in `signoff/pending` with its figure and cause):
   result (round 1: -0.067 ns in its view, -0.319 ns routed), and the second
   round is what closed setup; the fill outside the converter's outline keeps
   no distance from it, so the converter's own metal near its edge must be
-  checked against the fill at the merge.
+  checked against the fill at the merge. The `duplicates` tool lists two
+  small repeated blocks that are left as they are: the reading of
+  flow/pads.tsv in pad_ring.tcl and check_floorplan.tcl, and the constraint
+  and parasitics set-up shared by handoff_timing.tcl and capture_timing.tcl.
 
 ## Using the repository
 
@@ -164,6 +167,7 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make test` | model self-test, the multiplier's unit test, the saturation-bit proof, the analog-parasitics check's self-test, then `signoff run --only lock,design,bench,coverage,mutants` (the test command) |
+| `make mutant-proof-drain` | the proof that the sequencer's drain-exponent mutant changes no output (SymbiYosys, about ten minutes; outside `make test`) |
 | `make cases` | rewrites tests/cases from the reference model |
 | `make place`, `make route`, `make finish` | the flow with OpenROAD-flow-scripts, into build/flow (variant `base`) |
 | `make datapath-image` | the placed datapath, each complex multiplier in its own colour |
