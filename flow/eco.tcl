@@ -10,6 +10,25 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 
+# The analog terminals go back to the special routes that the routers leave
+# alone, and analog_wires.tcl makes them ordinary wires again at the end.
+# Route-8's second round found them as ordinary wires, and its detailed
+# router rewrote five of them without their port terminal, so that sign-off's
+# extraction gave those five nets no port.
+set ::analog_route_nets {}
+foreach net_name {mic0_p mic0_n mic1_p mic1_n vref mic_bias rcv_p rcv_n} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    $net setNonDefaultRule NULL
+    lappend ::analog_route_nets $net_name
+  }
+}
+if { [llength $::analog_route_nets] > 0 } {
+  source [file join [file dirname [info script]] analog_routes.tcl]
+  puts "ECO: analog terminals [join $::analog_route_nets] drawn again as special routes"
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(ECO_CONSTRAINTS)/func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -18,8 +37,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 
-# parasitics of the routed wires at each corner's RC, about 10% either side
-# of nominal, as the hand-off views take them
+# parasitics of the routed wires at each corner, scaled as sign-off scales
+# them (see eco_extract.tcl)
 proc read_corners { stem } {
   read_spef -corner slow $::env(RESULTS_DIR)/${stem}_slow.spef
   read_spef -corner fast $::env(RESULTS_DIR)/${stem}_fast.spef
@@ -71,10 +90,6 @@ proc load_mode { mode } {
 }
 
 
-# Slew, capacitance and fanout first, before any buffer goes in by name, as in
-# route-5's ECO; the margins cover the difference between this extraction and
-# sign-off's.
-repair_design -slew_margin 10 -cap_margin 10
 
 # buffers that this stage inserts by name, numbered in order
 set ::eco_buffers 0
@@ -125,12 +140,10 @@ proc split_clock_fanout { limit } {
     puts "ECO: [$net getName] split, [llength $loads] loads between $groups new $cell"
   }
 }
-split_clock_fanout 8
 
 # registers far out on tree trunks, the free-running branch's pad registers
 # included, since a pad register's edge counts as much as its latency
 source [file join [file dirname [info script]] clock_leaves.tcl]
-isolate_far_clock_pins 150 eco_clock_leaf
 
 
 # With extracted parasitics and no estimate, the resizer cannot build a
@@ -154,10 +167,10 @@ proc electrical_violations {} {
     }
     set net [get_nets -quiet -of_objects $pin]
     if { $net ne "" } {
-      dict set nets [get_full_name $net] 1
+      dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
     }
   }
-  return [dict keys $nets]
+  return $nets
 }
 proc next_size { master } {
   if { ![regexp {^(.*_)(\d+)$} $master -> stem size] } {
@@ -181,8 +194,11 @@ proc repair_electrical {} {
   set block [ord::get_db_block]
   set resized 0
   set buffered 0
-  foreach name [electrical_violations] {
-    set net [$block findNet $name]
+  # the database escapes the brackets in a name and the timer does not, so
+  # each net comes from the timer's own object: a lookup by the timer's name
+  # missed every net with a bracket (in route-8's second round, the net of
+  # u_cmul.w_re[11] stayed over its slew limit through the repair)
+  dict for {name net} [electrical_violations] {
     if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
       continue
     }
@@ -227,48 +243,187 @@ proc repair_electrical {} {
   }
   puts "ECO: slew and capacitance, $resized drivers sized up and $buffered buffers inserted"
 }
-repair_electrical
-
-# A macro input still over its slew limit (route-6: the twiddle SRAM's
-# A_DIN[28], 0.85 ns against 0.48 ns, on a host write bus shared by four
-# SRAMs) gets a driver of its own beside the pin.
-proc buffer_macro_inputs {} {
-  with_output_to_variable text {
-    report_check_types -max_slew -violators -digits 3
-  }
+# A macro input near or over its slew limit gets a driver of its own beside
+# the pin. Route-6's twiddle SRAM's A_DIN[28] (0.85 ns against 0.48 ns) sat
+# on a host write bus shared by four SRAMs; route-8's bank 3 B_ADDR[5]
+# (1.93 ns against 0.60 ns) and bit-mask pins face the channel while their
+# drivers stand below the bank row, so their nets run round the row, and a
+# net that a round routes again can newly run round it. Every pin over the
+# threshold (0.36 ns, 75% of the twiddle SRAM's 0.48 ns data-pin limit) is
+# buffered before any other repair, so that a detour is driven by a cell
+# input with its 2.5 ns limit; the pins still over it after repair are
+# buffered again.
+proc buffer_macro_inputs { threshold } {
+  set block [ord::get_db_block]
   set count 0
-  set done [dict create]
-  foreach line [split $text "\n"] {
-    if { ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "BLOCK" } {
       continue
     }
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if { $inst eq "NULL" || [[$inst getMaster] getType] ne "BLOCK" || [dict exists $done $inst_name/$pin_name] } {
-      continue
-    }
-    set iterm [$inst findITerm $pin_name]
-    if { $iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
-      continue
-    }
-    dict set done $inst_name/$pin_name 1
-    set box [$iterm getBBox]
     set macro [$inst getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set y [expr { [$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ?
-                  [$macro yMin] - [ord::microns_to_dbu 6] : [$macro yMax] + [ord::microns_to_dbu 2] }]
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if { [get_property $pin direction] ne "input" } {
+        continue
+      }
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      if { [sta::get_property $pin slew_max] <= $threshold } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { [$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ?
+                    [$macro yMin] - [ord::microns_to_dbu 6] : [$macro yMax] + [ord::microns_to_dbu 2] }]
+      incr ::eco_buffers
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_macro_pin_$::eco_buffers -net_name eco_macro_pin_net_$::eco_buffers
+      incr count
+    }
+  }
+  puts "ECO: $count macro inputs over $threshold ns given a driver beside the pin"
+}
+
+
+# A pad input whose core-side pin is near or over its slew limit (route-8:
+# test_mode, 2.14 ns against 1.2 ns, one net of 5.1 mm to 42 loads across
+# the die) gets a buffer just inside the core beside the pad, and its loads
+# are shared by position between buffers of their own, at most eight each.
+proc split_loads { net limit cell prefix } {
+  set net_name [$net getName]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  if { [llength $loads] <= $limit } {
+    return 0
+  }
+  # columns by x, then groups by y within each column
+  set groups [expr { ([llength $loads] + $limit - 1) / $limit }]
+  set columns [expr { int(ceil(sqrt($groups))) }]
+  set per_column [expr { ([llength $loads] + $columns - 1) / $columns }]
+  set loads [lsort -integer -index 0 $loads]
+  set made 0
+  for { set first 0 } { $first < [llength $loads] } { incr first $per_column } {
+    set column [lsort -integer -index 1 [lrange $loads $first [expr { $first + $per_column - 1 }]]]
+    set count [expr { ([llength $column] + $limit - 1) / $limit }]
+    set size [expr { ([llength $column] + $count - 1) / $count }]
+    for { set start 0 } { $start < [llength $column] } { incr start $size } {
+      set group [lrange $column $start [expr { $start + $size - 1 }]]
+      set sx 0
+      set sy 0
+      set pins {}
+      foreach load $group {
+        lassign $load x y pin
+        incr sx $x
+        incr sy $y
+        lappend pins $pin
+      }
+      incr ::eco_buffers
+      insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr { $sx / [llength $group] }]] \
+                        [ord::dbu_to_microns [expr { $sy / [llength $group] }]]] \
+        -buffer_name ${prefix}_$::eco_buffers -net_name ${prefix}_net_$::eco_buffers
+      incr made
+    }
+  }
+  return $made
+}
+proc buffer_pad_inputs { threshold } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set inset [ord::microns_to_dbu 10]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isPad] } {
+      continue
+    }
+    set iterm [$inst findITerm p2c]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [get_pins [$inst getName]/p2c]
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [sta::get_property $pin slew_max] <= $threshold } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset) }]
+    set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset) }]
+    set loads {}
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
     incr ::eco_buffers
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$iterm getNet] getName]] \
-      -load_pins [get_pins $inst_name/$pin_name] \
+    set name eco_pad_$::eco_buffers
+    # the resizer appends a number to both names, so the buffer is the one returned
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] \
+      -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_net]]
+    if { $buffer eq "NULL" } {
+      utl::error FLW 80 "no buffer from insert_buffer on [$net getName]"
+    }
+    set made [split_loads [[$buffer findITerm X] getNet] 8 sg13g2_buf_4 eco_pad_leaf]
+    puts "ECO: [$inst getName]/p2c, [llength $loads] loads, given a buffer beside the pad and $made beside its loads"
+  }
+}
+
+# Endpoints that repair_timing -hold leaves under its margin (RSZ-0064; in
+# route-8's first round it reached +0.035 ns against its 0.1 ns margin) get a
+# delay cell in front of the pin, where func's setup slack at that pin leaves
+# room for it.
+proc func_setup_slacks {} {
+  set ::func_setup [dict create]
+  foreach pin [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD]] {
+    dict set ::func_setup [get_full_name $pin] [sta::get_property $pin slack_max]
+  }
+}
+proc mend_hold { threshold setup_room } {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $threshold -sort_by_slack] {
+    set pin [[$path_end vertex] pin]
+    set name [get_full_name $pin]
+    if { ![dict exists $::func_setup $name] || [dict get $::func_setup $name] < $setup_room } {
+      continue
+    }
+    dict set ::func_setup $name [expr { [dict get $::func_setup $name] - $setup_room }]
+    set inst [sta::sta_to_db_inst [lindex [get_cells -of_objects $pin] 0]]
+    lassign [$inst getLocation] x y
+    incr ::eco_buffers
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_macro_pin_$::eco_buffers -net_name eco_macro_pin_net_$::eco_buffers
+      -buffer_name eco_hold_$::eco_buffers -net_name eco_hold_net_$::eco_buffers
     incr count
   }
-  puts "ECO: $count macro inputs over their slew limit given a driver beside the pin"
+  puts "ECO: $count hold endpoints under $threshold ns given a delay cell"
 }
-buffer_macro_inputs
+
+# The repairs in order. Macro and pad inputs first, before the resizer's
+# repair_design, as in route-5's ECO; its margins cover the difference
+# between this extraction and sign-off's.
+buffer_macro_inputs 0.36
+buffer_pad_inputs 0.9
+repair_design -slew_margin 10 -cap_margin 10
+split_clock_fanout 8
+isolate_far_clock_pins 150 eco_clock_leaf
+repair_electrical
+buffer_macro_inputs 0.36
 
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -repair_tns 100
+func_setup_slacks
+mend_hold 0.05 1.5
 
 # Hold in the test modes last: in shift every register shares scan_clk,
 # and in capture the clock domains meet on the pad clock, so their hold
@@ -281,6 +436,7 @@ foreach mode {shift capture} {
   puts "ECO $mode hold before repair:"
   report_worst_slack -min -digits 3
   repair_timing -hold -hold_margin 0.1 -repair_tns 100
+  mend_hold 0.05 1.5
   report_worst_slack -min -digits 3
 }
 load_mode func

@@ -1,17 +1,24 @@
-# Parasitics of a routed database at each corner's RC, about 10% either side
-# of nominal, as the hand-off views take them, for the post-route ECO and for
-# the check of its result. A session of its own, since extraction rewrites
-# the wires that it reads: route-5's ECO, which extracted in its own session,
-# lost the router's patches and left 434 wires that step in both axes, which
-# the detailed router refuses (DRT-1010). Nothing is written back.
+# Parasitics of a routed database at each corner, scaled as sign-off's own
+# extraction scales them: the same rules and via resistances, resistance at
+# nominal, capacitance 12% over nominal at the slow corner and 12% under at
+# the fast corner. Route-8's ECO scaled resistance and capacitance by 10%
+# either way and read hold at +0.040 ns where sign-off read -0.060 ns on the
+# same database: the capture clock there runs through detoured tree wires,
+# whose delay the 10% lower resistance shortened. Reading sign-off's own
+# parasitics of that database, two corners in one session as below, gave
+# sign-off's -0.060 ns hold and +0.016 ns setup exactly. A session of its
+# own, since extraction rewrites the wires that it reads: route-5's ECO,
+# which extracted in its own session, lost the router's patches and left 434
+# wires that step in both axes, which the detailed router refuses
+# (DRT-1010). Nothing is written back.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -res_factor 1.10 -cc_factor 1.10 -gndc_factor 1.10
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.spef
-adjust_rc -res_factor [expr { 0.90 / 1.10 }] -cc_factor [expr { 0.90 / 1.10 }] -gndc_factor [expr { 0.90 / 1.10 }]
+adjust_rc -res_factor 1.0 -cc_factor [expr { 0.88 / 1.12 }] -gndc_factor [expr { 0.88 / 1.12 }]
 write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_fast.spef
 
 # Timing of the result in every mode, from the parasitics just written: setup
