@@ -325,7 +325,7 @@ given by ``HANDOFF_DIR``).
      - ``write_verilog`` on the final database, without physical-only cells but with the antenna diodes, whose pins the parasitics carry
    * - parasitics
      - ``wola_chip_slow.spef``, ``wola_chip_typ.spef``, ``wola_chip_fast.spef``
-     - OpenROAD extraction at nominal RC scaled by 1.10, 1.00 and 0.90
+     - OpenROAD extraction with the kit's rules, resistance at nominal and capacitance scaled by 1.12, 1.00 and 0.88, as sign-off scales its own
    * - timing models
      - ``wola_chip_slow.lib``, ``wola_chip_typ.lib``, ``wola_chip_fast.lib``
      - ``write_timing_model`` at each corner in a session of its own, in functional mode with the corner's parasitics

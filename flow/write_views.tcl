@@ -12,11 +12,12 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
-# extraction at the corner's wire RC, about 10% either side of nominal
-set rc_factor [dict get {slow 1.10 typ 1.00 fast 0.90} $corner]
+# extraction scaled as sign-off scales its own: resistance at nominal,
+# capacitance 12% over nominal at the slow corner and 12% under at the fast
+set cap_factor [dict get {slow 1.12 typ 1.00 fast 0.88} $corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
+adjust_rc -res_factor 1.0 -cc_factor $cap_factor -gndc_factor $cap_factor
 write_spef $handoff/wola_chip_$corner.spef
 read_spef $handoff/wola_chip_$corner.spef
 set_propagated_clock [all_clocks]
