@@ -576,3 +576,4 @@ check_placement -verbose
 # extraction drops the router's patches: route-5's database, written after
 # it, lost its min-area patches (9,751 markers).
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "ECO: [file size $::env(RESULTS_DIR)/6_1_fill.odb] bytes written to 6_1_fill.odb"
