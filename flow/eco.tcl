@@ -67,6 +67,46 @@ proc cell_state { inst } {
   }
   return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
 }
+# The nets whose wires repair made stale: every net of a cell that is new,
+# removed, moved or given another master, and of a cell that kept its place
+# and master only the nets on pins whose net changed. Route-9's test of the
+# second round counted every net of a changed cell, so a driver put beside one
+# SRAM pin sent all of that SRAM's nets to be routed again (2,234 nets), and
+# a bit-mask pin of bank 3 that was in limits came back over it.
+proc changed_nets { before } {
+  set changed [dict create]
+  set present [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    set state [cell_state $inst]
+    if { ![dict exists $before $name] } {
+      foreach net [lindex $state 2] { dict set changed $net 1 }
+      continue
+    }
+    set old [dict get $before $name]
+    if { $old eq $state } {
+      continue
+    }
+    if { [lindex $old 0] eq [lindex $state 0] && [lindex $old 1] eq [lindex $state 1] } {
+      foreach a [lindex $old 2] b [lindex $state 2] {
+        if { $a ne $b } {
+          dict set changed $a 1
+          dict set changed $b 1
+        }
+      }
+    } else {
+      foreach net [concat [lindex $old 2] [lindex $state 2]] { dict set changed $net 1 }
+    }
+  }
+  dict for {name state} $before {
+    if { ![dict exists $present $name] } {
+      foreach net [lindex $state 2] { dict set changed $net 1 }
+    }
+  }
+  dict unset changed ""
+  return $changed
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
@@ -442,6 +482,57 @@ foreach mode {shift capture} {
 load_mode func
 eco_report "after repair"
 
+# A macro input on a net that repair changed gets a driver beside the pin,
+# unless a cell within 20 um of the pin already drives it, so that only a
+# short net reaches the pin and a detour of the routed-again net lies on a
+# cell input with its 2.5 ns limit: nets routed again can newly run round a
+# bank row, and route-9's test of the second round left bank 3's
+# A_BIST_BM[20] at 0.615 ns against 0.595 ns, below the threshold before
+# that round.
+proc buffer_changed_macro_inputs { before } {
+  set block [ord::get_db_block]
+  set changed [changed_nets $before]
+  set near [ord::microns_to_dbu 20]
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "BLOCK" } {
+      continue
+    }
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+           || ![dict exists $changed [$net getName]] } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { [$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ?
+                    [$macro yMin] - [ord::microns_to_dbu 6] : [$macro yMax] + [ord::microns_to_dbu 2] }]
+      set driven_near 0
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] } {
+          lassign [[$other getInst] getLocation] dx dy
+          if { abs($dx - $x) + abs($dy - $y) <= $near } {
+            set driven_near 1
+          }
+        }
+      }
+      if { $driven_near } {
+        continue
+      }
+      incr ::eco_buffers
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+        -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_macro_pin_$::eco_buffers -net_name eco_macro_pin_net_$::eco_buffers
+      incr count
+    }
+  }
+  puts "ECO: $count macro inputs on changed nets given a driver beside the pin"
+}
+buffer_changed_macro_inputs $before
+
 # only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
@@ -465,10 +556,6 @@ check_placement -verbose
 # other wire stays as routed, clock nets included, so the timing that repair
 # saw holds after routing.
 set touched [dict create]
-set after [dict create]
-foreach inst [$block getInsts] {
-  dict set after [$inst getName] [cell_state $inst]
-}
 proc touch_net { name } {
   upvar 1 touched touched block block
   if { $name eq "" || [dict exists $touched $name] } {
@@ -479,19 +566,8 @@ proc touch_net { name } {
     dict set touched $name $net
   }
 }
-dict for {name state} $after {
-  if { [dict exists $before $name] && [dict get $before $name] eq $state } {
-    continue
-  }
-  foreach net [lindex $state 2] { touch_net $net }
-  if { [dict exists $before $name] } {
-    foreach net [lindex [dict get $before $name] 2] { touch_net $net }
-  }
-}
-dict for {name state} $before {
-  if { ![dict exists $after $name] } {
-    foreach net [lindex $state 2] { touch_net $net }
-  }
+dict for {name flag} [changed_nets $before] {
+  touch_net $name
 }
 set destroyed 0
 dict for {name net} $touched {
