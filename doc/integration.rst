@@ -344,8 +344,11 @@ parasitics. The timing models give the four supply pins (``VDD``, ``VSS``,
 Not signed off
 ~~~~~~~~~~~~~~
 
-The design is not signed off. The last whole sign-off (run route-6, commit
-a1f0ef4) left these items open, with the figures in the results document:
+The design is not signed off. Run route-10 (the current ECO on route-9's
+base, in a build folder of its own, drc run on its own) left one sign-off
+item open, and run route-9 (a whole ``make signoff`` in a clean clone, with
+the ECO of commit 003ea38) one more; the results document holds route-9's
+figures:
 
 .. list-table::
    :header-rows: 1
@@ -353,24 +356,15 @@ a1f0ef4) left these items open, with the figures in the results document:
    * - item
      - figure
      - reason
-   * - setup, functional mode, slow corner
-     - -0.79 ns on 17 of 7,747 endpoints in the complex multipliers
-     - the ECO's resizer judged its changed nets by wire load models and reached -0.024 ns, which routing did not hold
-   * - hold, fast corner, functional and shift modes
-     - -0.031 ns on one endpoint in the butterfly
-     - left after the ECO's hold repair and routing
-   * - slew and capacitance
-     - 21 pins over their slew limit and 12 over their capacitance limit at the slow corner
-     - drivers about 240 um from their loads, whose halfway buffers were legalized about 90 um from the midpoint, and xor2 and xnor2 cells with no larger size
-   * - clock-pin slew, typical corner
-     - 535.5 ps on 4 of 3,640 clock pins (limit 150 ps)
-     - worst at the first stage of the ``prog_sel`` synchronizer
    * - parasitics of the analog terminal nets
-     - 8 of 50,529 loaded nets without the bond pad's pin
-     - sign-off's extraction leaves off that pin, so the nets are checked by the project's own script instead
-   * - capture-mode hold, fast corner
-     - -0.052 ns
-     - the same butterfly pair as the functional hold miss
+     - 8 loaded nets without the bond pad's pin, at every corner (route-9 and route-10)
+     - sign-off's extraction leaves off that pin, so the nets are checked by the project's own script instead (``make analog-spef``)
+   * - slew at bank 3's ``A_BIST_BM[20]`` (route-9 only)
+     - 0.615 ns against 0.595 ns at the slow corner
+     - route-9's second ECO round routed all of bank 3's nets again and this one ran round the bank row; route-10's ECO routes again only the nets that repair made stale and meets every limit
+   * - a whole ``make signoff`` from a clean checkout of the current commit
+     - not run
+     - route-9's clone pulled the ECO's scripts after its base, and route-10 ran on a copy of route-9's base
 
 The SRAMs and pad cells are the kit's and the converter is a black box, so DRC
 and LVS check the top level against their abstracts and do not look inside

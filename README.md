@@ -13,30 +13,31 @@ cells.
 
 ![routed chip](runs/layout.png)
 
-The picture is the routed chip of run route-8 after the post-route ECO, as
-the flow's final report draws it. Route-8 is `make signoff
-SIGNOFF_ARGS='-j 8 --record'` in a clean clone, started at commit 4eb5413.
-Its ECO stage stopped three times on faults of its own scripts (fixed by
-commits e3f77b3, fbf660e and ce6e03f; 04f39c9 changed the round check's
-counts), and each time the same `make` was started again from the base it
-had built. The round rule of the time then kept the first ECO round, whose
-setup was worse, so the run was stopped, the rule corrected (3d6821f), the
-second round's database taken by hand as the corrected rule decides, and the
-final report, GDS and `make signoff` run on from there (runs/route-8.rst).
-No clean checkout of the final commit has run `make signoff` in one piece.
-**The design is not signed off.** The whole sign-off of route-8 (`signoff run
-signoff/wola_chip.toml`, then the project's own checks) had not ended when this was written: every check but drc had reported when this was written, and drc had finished its density, front, wells, back and four extra decks (all clean but for the 818 bond-pad markers inside black boxes, which sign-off does not count) with one deck, extra0, still running. Setup now
-meets at every corner (+0.016 ns at the slow corner, on a sequencer-to-bank-port
-path; the complex multipliers' own paths have +0.84 ns), the clock checks
-pass, and three checks stay open in `signoff/pending`: hold at the fast
-corner (-0.060 ns on 10 endpoints of the butterfly's saturation stage),
-electrical (bank 3's address and bit-mask pins, the test_mode pad's
-core-side pin, two capacitance pins) and the tool row for the analog nets'
-parasitics; two of the project's checks fail, capture-mode hold at the fast
-corner (-0.102 ns) and the analog-parasitics stand-in. runs/route-8.rst and
-runs/signoff-route-8.rst hold the run's lines; runs/signoff.csv and
-doc/results.rst still hold route-6's figures, since route-8's report was not
-written by this commit.
+The picture is the routed chip of run route-10 after the post-route ECO, as
+the flow's final report draws it.
+
+**The design is not signed off.** Two runs give this commit's figures:
+
+- **route-9** is `make signoff SIGNOFF_ARGS='-j 8 --record'` in a clean
+  clone: the clone built the base (synthesis to the routed database) at
+  commit 4385e02, then pulled commit 003ea38, which changes only the ECO's
+  scripts, the hand-off views' extraction and one line of the integration
+  notes, and ran the ECO, the seal and fill, the whole sign-off and the
+  project's checks (runs/route-9.rst, runs/signoff-route-9.rst). Its base
+  netlist is byte for byte route-8's. Sign-off: SIGNOFF FAIL, with 26 checks passing (drc and LVS among them); slack failed only because its pending row was stale (setup +0.031 ns, hold +0.063 ns), electrical stayed open on one pin (bank 3's A_BIST_BM[20], 0.615 ns against 0.595 ns at the slow corner), and the analog nets' parasitics on the 'tool:' row.
+- **route-10** is the ECO of the current commit (5de0b1f and later, which
+  route again only the nets whose wires the repair made stale) on route-9's
+  base, copied into a build folder of its own, then the seal and fill,
+  `signoff run` of every layout, netlist and timing check with drc run on
+  its own, and the project's checks (runs/route-10.rst). It is not a clean
+  checkout in one piece. Setup, hold and the electrical limits meet at every
+  corner and mode; the only open sign-off item is the 'tool:' row for the
+  analog nets' parasitics. Its drc, run on its own afterwards, had not
+  finished at this commit.
+
+No clean checkout of the current commit has run `make signoff` in one
+piece, and `signoff run --release` has not been run, so release 1.0 is not
+made.
 
 **RTL freeze:** the RTL is frozen at commit fbc029a, after one batch of
 changes to the RTL frozen at d616f86, each with its reason: the complex
@@ -50,35 +51,36 @@ reason from a report, a review finding or a failing test.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 (`bench_hop_cycles`) | route-8 sign-off |
-| bench runs on the RTL | all pass | 10 of 10 runs (bench passes, 15 of 15 items), `+test=rerun` among them | route-8 sign-off |
-| coverage | 90% of lines and branches | 99.2% of lines (981 of 989), 98.4% of branches (432 of 439) | route-8 sign-off |
-| mutants | as the lock's bars | 28 of 30 (2 more proved equivalent) and 15 of 20 caught; survivors listed below | route-8 sign-off |
-| gate simulation, equivalence, RTL match, crossings, structure | pass | pass (gate simulation 20 of 20, equivalence 6 of 6, RTL match 7 of 7, crossings 16 of 16) | route-8 sign-off |
-| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.016 ns (func; `u_seq.pass[1]` to `u_bank_port2.b_addr[2]`); the complex multipliers' own paths +0.84 ns; shift +4.67 ns | route-8 sign-off |
-| hold, every corner and mode | >= 0 | -0.060 ns at the fast corner on 10 endpoints (func and shift, the butterfly's saturation stage); +0.290 ns slow, +0.134 ns typical | route-8 sign-off |
-| slew, capacitance, fanout | Liberty's and the SDC's | 18 pins over slew at the slow corner (bank 3's B_ADDR[5] 1.93 ns against 0.60 ns; the test_mode pad's core-side pin 2.14 ns against 1.2 ns), 2 over capacitance (408 fF against 300 fF); fanout passes | route-8 sign-off |
-| clock-pin slew at the typical corner, port skew | 150 ps; 300 ps of the mean | clocks pass (19 of 19 items); eight registers listed as clocked apart (three falling-edge, five on the pad branch) | route-8 sign-off |
-| port budgets, constraints and exceptions | as the limits | sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3, corners 12 of 12 | route-8 sign-off |
-| parasitics of every loaded net | all | the eight analog terminal nets reported partly annotated ('tool:' item); `make analog-spef`, which stood in on route-6, now fails on five of them (mic0_p, mic0_n, mic1_p, mic1_n and vref have no port in sign-off's SPEF), not yet diagnosed | route-8 |
-| utilization | 53% | 51.7% at placement (the Booth multipliers are smaller than the ones the core was sized for) | route-8 (`make check-floorplan`) |
-| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2, core 1,770 um | route-8 (`make check-floorplan`) |
-| global-route overflow, router markers, antennas | 0 | overflow 0 in the base's and both ECO rounds' global routes; 0 router markers; antenna passes | route-8 |
-| routing (opens, shorts), LVS | clean | routing 6 of 6, LVS 27 of 27 (with the `afe_fill` cell) | route-8 sign-off |
-| DRC (KLayout, main and density rules) | clean | density, front, wells, back and four extra decks clean (818 bond-pad markers inside black boxes, not counted by sign-off); deck extra0 still running at this commit | route-8 sign-off |
-| static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.64% (7.73 mV), VSS 0.52% (6.18 mV) | route-8 |
-| current per grid segment | technology LEF's DC limits | pass (worst: a Metal1 VSS rail at 46% of its limit) | `make ir-limits` on route-8 |
-| full-load power (sign-off workload, typical) | recorded | power passes (5 of 5); its figure is in sign-off's report, which was not written by this commit | route-8 sign-off |
-| idle power | at most 15% of full load | 14.9% (5.590 of 37.421 mW of standard-cell power) | `make idle-power` on route-8 |
-| scan shift, four chains | pass | pass (chains of 880, 880, 881 and 880 registers) | `make scan-shift` on route-8 |
-| four-state reset check | no unknown control output | passes on the RTL and the routed netlist | `make xcheck` on route-8 |
-| capture-mode timing | >= 0 | setup +4.65 ns and hold +0.257 ns at the slow corner; hold -0.102 ns at the fast corner | `make capture-timing` on route-8 |
-| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | size check passes (2 of 2, at most 62,000 core cells); one multiplier 8,608 cells and `wola_core` 38,677 in Yosys at the typical corner without buffers, against 9,850 and 41,088 before the new freeze | route-8 sign-off |
+| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 (`bench_hop_cycles`) | route-9 sign-off, 003ea38 |
+| bench runs on the RTL | all pass | bench passes, 15 of 15 items, `+test=rerun` among them | route-9 sign-off, 003ea38 |
+| coverage | 90% of lines and branches | coverage passes, 3 of 3 items | route-9 sign-off, 003ea38 |
+| mutants | as the lock's bars | mutants pass, 2 of 2 items; survivors listed below | route-9 sign-off, 003ea38 |
+| gate simulation, equivalence, RTL match, crossings, structure | pass | gate simulation 20 of 20, equivalence 6 of 6, RTL match 7 of 7, crossings 16 of 16, structure 6 of 6 | route-10 sign-off, 5de0b1f |
+| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.089 ns (func; `u_bfly.a_im_q[1][1]` to `u_bfly.b_im_q[3][15]`); shift +4.68 ns. Route-9: +0.031 ns on the same pair | route-10 sign-off, 5de0b1f |
+| hold, every corner and mode | >= 0 | +0.062 ns at the fast corner (func and shift; `u_cmul.p_im[30]` of unit 1 to `u_bfly.wr_data[85]`); +0.275 ns slow, +0.183 ns typical. Route-9: +0.063 ns | route-10 sign-off, 5de0b1f |
+| slew, capacitance, fanout | Liberty's and the SDC's | electrical passes at every corner and mode. Route-9: one pin over, bank 3's A_BIST_BM[20] (0.615 ns against 0.595 ns at the slow corner) | route-10 sign-off, 5de0b1f |
+| clock-pin slew at the typical corner, port skew | 150 ps; 300 ps of the mean | clocks pass (19 of 19 items); eight registers listed as clocked apart (three falling-edge, five on the pad branch) | route-10 sign-off, 5de0b1f |
+| port budgets, constraints and exceptions | as the limits | sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3, corners 12 of 12 | route-10 sign-off, 5de0b1f |
+| parasitics of every loaded net | all | the eight analog terminal nets reported partly annotated (the 'tool:' item, tried again with sign-off 1.6d on route-9 and route-10); `make analog-spef` stands in and passes: the port, pad and converter pins of all eight at every corner, the bond pad pin left out | route-10 |
+| utilization | 53% | 51.7% at placement (the Booth multipliers are smaller than the ones the core was sized for); 54.3% of the core with macros at the end (sign-off's figure) | route-9 (`make check-floorplan`); route-10 sign-off |
+| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2, core 1,770 um | route-9 (`make check-floorplan`) |
+| global-route overflow, router markers, antennas | 0 | overflow 0 in the base's and both ECO rounds' global routes; 0 router markers; antenna passes | route-10 |
+| routing (opens, shorts), LVS | clean | routing 6 of 6, LVS 27 of 27 (with the `afe_fill` cell) | route-10 sign-off, 5de0b1f |
+| DRC (KLayout, main and density rules) | clean | drc passes (3 of 3 items: main, density and extra decks; 818 bond-pad markers inside black boxes, which sign-off does not count). Route-10's drc had not finished at this commit. | route-9 sign-off, 003ea38 |
+| static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.64% (7.73 mV), VSS 0.51% (6.17 mV) | route-10 |
+| current per grid segment | technology LEF's DC limits | pass (worst: a Metal1 VSS rail at 45.8% of its limit) | `make ir-limits` on route-10 |
+| full-load power (sign-off workload, typical) | recorded | 143.7 mW in all, of which 98.1 mW in the pads, 18.0 mW clock, 8.8 mW in the SRAMs and 1.2 mW leakage (sign-off's figures) | route-10 sign-off, 5de0b1f |
+| idle power | at most 15% of full load | 14.9% (5.586 of 37.383 mW of standard-cell power) | `make idle-power` on route-10 |
+| scan shift, four chains | pass | pass | `make scan-shift` on route-10 |
+| four-state reset check | no unknown control output | passes on the RTL and the routed netlist | `make xcheck` on route-10 |
+| capture-mode timing | >= 0 | setup +4.65 ns and hold +0.260 ns at the slow corner; setup +9.99 ns and hold +0.015 ns at the fast corner | `make capture-timing` on route-10 |
+| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | size check passes (2 of 2, at most 62,000 core cells); 45,911 placed cells at the end; one multiplier 8,608 cells and `wola_core` 38,677 in Yosys at the typical corner without buffers | route-9 sign-off; route-10 sign-off |
 
 Figures rest on the SRAMs' and the converter's abstract views; the
 converter's supply current (1 mA) is an estimate of its views. The flow's
 own figures use its nominal extraction, so they are estimates; sign-off
-extracts its own.
+extracts its own. doc/results.rst holds route-9's whole sign-off, by mode and
+corner.
 
 ## What is closed and what is open
 
@@ -93,48 +95,30 @@ placement, power grid, pad registers, each complex multiplier placed in a
 region of its own, clock tree with a buffer per SRAM clock pin and a branch
 of its own for the ungated branch's pad registers, four stitched scan
 chains, the analog terminals and converter supplies on their own Metal3
-routes, the post-route ECO in rounds, the project's metal fill with the fill
-over the converter's outline in a cell of its own, `afe_fill`); the
-floorplan and pad-order check, the four-state reset check, the scan shift
-simulation, idle power, the current-limit, capture-timing and
-analog-parasitics scripts; the hand-off views and their read-back check;
-setup at every corner and the clock checks (route-8); CI green on a clean
-clone with an empty HOME at commit 3d6821f.
+routes, the post-route ECO in rounds with sign-off's extraction, the
+project's metal fill with the fill over the converter's outline in a cell
+of its own, `afe_fill`); the floorplan and pad-order check, the four-state
+reset check, the scan shift simulation, idle power, the current-limit,
+capture-timing and analog-parasitics scripts; the hand-off views and their
+read-back check (passed on route-9's views); setup, hold, the electrical
+limits and the clock checks at every corner and mode (route-10); CI green
+on a clean clone with an empty HOME at commit 3d6821f.
 
-Open (each in `signoff/pending` with its figure and cause):
+Open:
 
-- Hold misses by 0.060 ns at the fast corner in func and shift on 10
-  endpoints, all in the butterfly's saturation stage (for example
-  `u_bfly.y_im_q[0][15]` to `u_bfly.g_two.y0_im_q[0][10]`). The ECO repaired
-  hold to +0.040 ns in its own extraction, and sign-off reads the fast corner
-  0.1 ns worse (route-6: 0.07 ns), so the ECO's hold margin of 0.1 ns is too
-  small; a larger margin in a third round is the next step.
-- Slew over the limit on 18 pins at the slow corner: bank 3's address and
-  bit-mask pins (B_ADDR[5] 1.93 ns against 0.60 ns), which face the channel
-  right under complex multiplier 0's region, so their nets detour round it,
-  and the test_mode pad's core-side pin (2.14 ns against 1.2 ns), which
-  drives its whole fanout; capacitance over on 2 pins (408 fF against 300 fF
-  on one fanout buffer, 650 fF against 600 fF on `u_bfly.op_w_q[0][11]`). A
-  channel kept free of the region in front of bank 3's pins, and a buffer
-  tree behind the test_mode pad, are the next steps.
-- Capture-mode hold misses by 0.102 ns at the fast corner (`make
-  capture-timing` on sign-off's extraction); setup and the slow corner meet.
-  The ECO's own check read +0.097 ns there, so the same extraction gap as in
-  func applies.
-- `make analog-spef`, the stand-in for the tool row below, fails on route-8:
-  sign-off's SPEF gives mic0_p, mic0_n, mic1_p, mic1_n and vref no port
-  (mic_bias, rcv_p and rcv_n pass). Not yet diagnosed; the second ECO round,
-  the first to route a database whose analog wires are already ordinary
-  wires, is the change since route-6 that touches them.
 - Sign-off reports the eight analog terminal nets partly annotated: its
   extraction drops each net's bond pad pin, whichever point of the wire names
-  it. The pending row starts with 'tool:'; `make analog-spef` stood in and
-  passed the port, pad and converter pins of all eight on route-6.
-- Sign-off's drc on route-8 had one deck (extra0) still running when this was
-  written, so route-8 has no verdict line and no record in runs/signoff.csv.
-- No clean checkout of the final commit has run `make signoff` in one piece:
-  route-8's ECO stage was started again after each of its script fixes, and
-  its kept round was taken by hand once (runs/route-8.rst).
+  it. The pending row starts with 'tool:' and was tried again with sign-off
+  1.6d on route-9 and route-10, with the same result. `make analog-spef`
+  stands in.
+- No clean checkout of the current commit has run `make signoff` in one
+  piece: route-9's clone pulled the ECO's scripts after building its base,
+  and route-10's ECO (the current one) ran on route-9's base in a build
+  folder of its own. A clean checkout of this commit should give route-10's
+  figures, since the base scripts have not changed since route-8 and each
+  stage repeats exactly at 8 threads (route-9's base and ECO rounds repeated
+  route-8's base and the ECO test's rounds byte for byte); that is a
+  reasoned expectation, not a run.
 - `signoff run --release` has not been run, and release 1.0 is not made.
 - Surviving mutants of the last mutants run (sign-off's draw): the gain
   memory's read enable during writes (21), the butterfly's `valid_q` never
@@ -148,15 +132,31 @@ Open (each in `signoff/pending` with its figure and cause):
   equivalent by `make mutant-proofs`.
 - The bench's runs take 45 s together, over the 40 s that sign-off advises
   for gate simulation and mutants.
-- Weaknesses found on the way: the ECO's resizer still judges the nets that
-  it changes by wire load models, so each round reads better than its routed
-  result (round 1: -0.067 ns in its view, -0.319 ns routed), and the second
-  round is what closed setup; the fill outside the converter's outline keeps
-  no distance from it, so the converter's own metal near its edge must be
-  checked against the fill at the merge. The `duplicates` tool lists two
-  small repeated blocks that are left as they are: the reading of
-  flow/pads.tsv in pad_ring.tcl and check_floorplan.tcl, and the constraint
-  and parasitics set-up shared by handoff_timing.tcl and capture_timing.tcl.
+- Weaknesses found on the way:
+  - The clock tree runs round the bank rows. In the base of route-8 to
+    route-10, 52 mm of the 160 mm of clock-net wire is length beyond each
+    net's bounding box: `clknet_3_4_0_clock_dp` joins two buffers 200 um
+    apart with 2,291 um of wire that goes round bank 2, since the 80 um gap
+    between banks 2 and 3 is full. The capture clock of the datapath's hold
+    paths arrives up to 1.3 ns after the launch clock there, which the hold
+    repair pays for in delay cells. Signal nets from below the bank row to
+    the pins on its top edge detour the same way when they are routed again.
+    A wider gap between banks 2 and 3, or the bank row's logic on the
+    channel's side, are the next steps; neither has been tried.
+  - With both corners in one session, as in the ECO's own check, the timer
+    gives the divided converter clock the slow corner's latency up to its
+    divider at the fast corner too, so the check reads a few hold misses on
+    `u_afe_if` registers (-0.020 ns in route-9's first round) that sign-off,
+    one corner at a time, does not see. The ECO repairs them anyway.
+  - The fill outside the converter's outline keeps no distance from it, so
+    the converter's own metal near its edge must be checked against the fill
+    at the merge.
+  - The `duplicates` tool lists three small repeated blocks that are left as
+    they are: the reading of flow/pads.tsv in pad_ring.tcl and
+    check_floorplan.tcl, the constraint and parasitics set-up shared by
+    handoff_timing.tcl and capture_timing.tcl, and the grouping of loads by
+    position in the ECO's clock split and its pad-input split (the clock
+    split keeps the column grouping that its trees were built with).
 
 ## Using the repository
 
