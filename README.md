@@ -31,8 +31,9 @@ the flow's final report draws it.
   `signoff run` of every layout, netlist and timing check with drc run on
   its own, and the project's checks (runs/route-10.rst). It is not a clean
   checkout in one piece. Setup, hold and the electrical limits meet at every
-  corner and mode; the only open sign-off item is the 'tool:' row for the
-  analog nets' parasitics. Its drc, run on its own afterwards, had not
+  corner and mode; of the checks it ran, only the 'tool:' row for the analog
+  nets' parasitics stays open (the RTL's own checks, bench, coverage and
+  mutants, ran in route-9 on the same RTL). Its drc, run on its own afterwards, had not
   finished at this commit.
 
 No clean checkout of the current commit has run `make signoff` in one
