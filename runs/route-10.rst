@@ -75,8 +75,12 @@ with the macros, 2.667 m of wire, 296,670 vias, 0 router markers; full-load
 power 143.7 mW (98.1 mW pads, 18.0 mW clock, 8.8 mW SRAMs, 1.2 mW leakage);
 static drop 0.64%.
 
-drc ran afterwards on its own (``--only drc -j 8``, folder of its own):
-not finished when this record was written.
+drc ran afterwards on its own (``signoff run signoff/wola_chip.toml --only
+drc -j 8``, folder of its own)::
+
+   PASS  drc          3 of 3 items passed, 3766 s
+         note: not counted: 818 markers inside black boxes, where a bond pad meets its I/O cell
+   SIGNOFF PARTIAL wola_chip (not signed off): 1 passed; ...
 
 The project's checks on the same output (``make check-floorplan`` was
 stopped, since its dependency on the placement stage started the flow's

@@ -33,8 +33,8 @@ the flow's final report draws it.
   checkout in one piece. Setup, hold and the electrical limits meet at every
   corner and mode; of the checks it ran, only the 'tool:' row for the analog
   nets' parasitics stays open (the RTL's own checks, bench, coverage and
-  mutants, ran in route-9 on the same RTL). Its drc, run on its own afterwards, had not
-  finished at this commit.
+  mutants, ran in route-9 on the same RTL). Its drc, run on its own
+  afterwards, passes.
 
 No clean checkout of the current commit has run `make signoff` in one
 piece, and `signoff run --release` has not been run, so release 1.0 is not
@@ -67,7 +67,7 @@ reason from a report, a review finding or a failing test.
 | die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2, core 1,770 um | route-9 (`make check-floorplan`) |
 | global-route overflow, router markers, antennas | 0 | overflow 0 in the base's and both ECO rounds' global routes; 0 router markers; antenna passes | route-10 |
 | routing (opens, shorts), LVS | clean | routing 6 of 6, LVS 27 of 27 (with the `afe_fill` cell) | route-10 sign-off, 5de0b1f |
-| DRC (KLayout, main and density rules) | clean | drc passes (3 of 3 items: main, density and extra decks; 818 bond-pad markers inside black boxes, which sign-off does not count). Route-10's drc had not finished at this commit. | route-9 sign-off, 003ea38 |
+| DRC (KLayout, main and density rules) | clean | drc passes (3 of 3 items: main, density and extra decks; 818 bond-pad markers inside black boxes, which sign-off does not count). Route-10: drc passes, 3 of 3 items, the same 818 markers not counted | route-9 sign-off, 003ea38; route-10 |
 | static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.64% (7.73 mV), VSS 0.51% (6.17 mV) | route-10 |
 | current per grid segment | technology LEF's DC limits | pass (worst: a Metal1 VSS rail at 45.8% of its limit) | `make ir-limits` on route-10 |
 | full-load power (sign-off workload, typical) | recorded | 143.7 mW in all, of which 98.1 mW in the pads, 18.0 mW clock, 8.8 mW in the SRAMs and 1.2 mW leakage (sign-off's figures) | route-10 sign-off, 5de0b1f |
