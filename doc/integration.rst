@@ -328,7 +328,7 @@ given by ``HANDOFF_DIR``).
      - OpenROAD extraction with the kit's rules, resistance at nominal and capacitance scaled by 1.12, 1.00 and 0.88, as sign-off scales its own
    * - timing models
      - ``wola_chip_slow.lib``, ``wola_chip_typ.lib``, ``wola_chip_fast.lib``
-     - ``write_timing_model`` at each corner in a session of its own, in functional mode with the corner's parasitics
+     - ``write_timing_model`` at each corner in a session of its own, in functional mode with the corner's parasitics; the model's constraints leave out the board driver (``set_driving_cell``) that the functional constraints assume, since the model would count its delay into every arc; add the board's own driver at integration
    * - constraints
      - ``wola_chip_func.sdc``, ``wola_chip_shift.sdc``, ``wola_chip_capture.sdc``
      - the project's constraints of each mode, as sign-off reads them

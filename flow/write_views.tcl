@@ -10,7 +10,24 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+
+# write_timing_model counts an input's driving cell into every arc from that input,
+# the clock's too, so the model is written from the mode's constraints without their
+# set_driving_cell lines: the board's driver is the integrator's to add. The handed-off
+# SDC keeps them.
+set sdc_file [open $::env(HANDOFF_SDC)]
+set sdc_lines [split [read $sdc_file] "\n"]
+close $sdc_file
+set drive_lines [lsearch -all -regexp $sdc_lines {^\s*set_driving_cell\s}]
+if { [llength $drive_lines] == 0 } {
+  error "no set_driving_cell line in $::env(HANDOFF_SDC): the model's constraints are not known"
+}
+set model_sdc $::env(RESULTS_DIR)/7_views_${corner}_model.sdc
+set sdc_file [open $model_sdc w]
+puts $sdc_file [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\s}] "\n"]
+close $sdc_file
+puts "model constraints: $model_sdc, [llength $drive_lines] set_driving_cell line(s) left out"
+read_sdc $model_sdc
 
 # extraction scaled as sign-off scales its own: resistance at nominal,
 # capacitance 12% over nominal at the slow corner and 12% under at the fast
