@@ -344,11 +344,11 @@ parasitics. The timing models give the four supply pins (``VDD``, ``VSS``,
 Not signed off
 ~~~~~~~~~~~~~~
 
-The design is not signed off. Run route-10 (the current ECO on route-9's
-base, in a build folder of its own, drc run on its own) left one sign-off
-item open, and run route-9 (a whole ``make signoff`` in a clean clone, with
-the ECO of commit 003ea38) one more; the results document holds route-9's
-figures:
+The design is not signed off. Run route-11, one ``make signoff`` from a
+clean checkout of commit ee451b1, ended SIGNOFF OPEN with one item open, and
+``signoff run --release`` on the same database ended SIGNOFF FAIL on that
+item alone, since the release bars admit no open item; the results document
+holds route-11's figures:
 
 .. list-table::
    :header-rows: 1
@@ -357,14 +357,8 @@ figures:
      - figure
      - reason
    * - parasitics of the analog terminal nets
-     - 8 loaded nets without the bond pad's pin, at every corner (route-9 and route-10)
-     - sign-off's extraction leaves off that pin, so the nets are checked by the project's own script instead (``make analog-spef``)
-   * - slew at bank 3's ``A_BIST_BM[20]`` (route-9 only)
-     - 0.615 ns against 0.595 ns at the slow corner
-     - route-9's second ECO round routed all of bank 3's nets again and this one ran round the bank row; route-10's ECO routes again only the nets that repair made stale and meets every limit
-   * - a whole ``make signoff`` from a clean checkout of the current commit
-     - not run
-     - route-9's clone pulled the ECO's scripts after its base, and route-10 ran on a copy of route-9's base
+     - 8 loaded nets without the pin of the bond pad's cover cell, at every corner (route-9, route-10 and route-11)
+     - sign-off's check counts the cover cell's pin, which joins the pad by abutment and lies on no wire, on each net that has a wire; the nets are checked by the project's own script instead (``make analog-spef``), which passes the port, the pad pin and the converter pin of all eight at every corner
 
 The SRAMs and pad cells are the kit's and the converter is a black box, so DRC
 and LVS check the top level against their abstracts and do not look inside

@@ -11,3 +11,4 @@ route-7,global route (detailed routing stopped),-0.032 / +0.103 (global route be
 route-8,ECO round 2 sealed and filled; sign-off without drc's last deck,+0.016 (sign-off slow corner); +0.051 (ECO check),0.00 (ECO check),-0.060 (sign-off fast corner; 10 endpoints),0,router 0; drc decks finished clean but extra0 not finished,566076 cells + 1051562 macros at placement; utilization 51.7%,4eb5413 (base) with the ECO of 3d6821f
 route-9,ECO round 2 sealed and filled; whole sign-off and the project's checks in one make (base built at 4385e02 and the ECO pulled after it),+0.031 (sign-off slow corner); +0.031 (ECO check),0.00 (ECO check),+0.063 (sign-off fast corner); -0.014 (ECO check with both corners loaded),0,router 0; drc passes (818 bond-pad markers inside black boxes not counted); LVS passes,45833 loaded nets; cell area as route-10,4385e02 (base) with the ECO of 003ea38
 route-10,ECO round 2 sealed and filled on route-9's base (copied); sign-off without drc then drc on its own; project checks,+0.089 (sign-off slow corner); +0.089 (ECO check),0.00 (ECO check),+0.062 (sign-off fast corner); +0.029 (ECO check with both corners loaded),0,router 0; LVS passes; drc passes on its own run (818 bond-pad markers inside black boxes not counted),45911 placed cells; 649236 um2 of cells; utilization 54.3% (sign-off),route-9's base with the ECO of 5de0b1f
+route-11,whole make signoff in one piece from a clean clone: base; ECO rounds 1 and 2 (round 2 kept); seal and fill; sign-off --record; project checks,+0.089 (sign-off slow corner); +0.089 (ECO check),0.00 (ECO check),+0.062 (sign-off fast corner); +0.029 (ECO check with both corners loaded),0,router 0; drc passes (818 bond-pad markers inside black boxes not counted); LVS passes,45911 placed cells; 649236 um2 of cells; utilization 54.3% (sign-off),ee451b1
