@@ -123,7 +123,8 @@ capture-timing and analog-parasitics scripts; the hand-off views and their
 read-back check (passed on route-11's views); setup, hold, the electrical limits, the
 clock checks, drc, LVS and every other sign-off check but the 'tool:' row,
 at every corner and mode, in one `make signoff` from a clean checkout
-(route-11); CI green on a clean clone with an empty HOME at commit ff9699f.
+(route-11); CI (`.ci/run`) green on a clean clone with an empty HOME at
+commit 31dc051; the commit after it changes only this line.
 
 Open:
 
