@@ -169,12 +169,22 @@ status=0
 IDLE_NETLIST=$netlist IDLE_SPEF=$spef IDLE_SCOPE=idle_power_top/bench/dut \
   IDLE_WINDOWS="full $full_start $full_end $work/full.vcd idle $idle_start $idle_end $work/idle.vcd" \
   timeout 3600 sta -no_init -no_splash -exit scripts/idle_power.tcl >"$work/power.log" 2>&1 || status=$?
-grep -E '^(note|window|ratio):' "$work/power.log" || true
+grep -E '^(note|window|branch|unit|ratio):' "$work/power.log" || true
 
 # the full window's dump takes over a gigabyte
 rm -f "$work/full.vcd" "$work/idle.vcd"
+breakdown=ok
+for table in branch unit; do
+  if ! grep -q "^$table: total," "$work/power.log"; then
+    echo "IDLE POWER FAIL: no power breakdown by $table ($work/power.log)"
+    breakdown=missing
+  fi
+done
 if [ $status -ne 0 ] || ! grep -q '^IDLE POWER PASS' "$work/power.log"; then
   grep '^IDLE POWER FAIL' "$work/power.log" || fail "power analysis ended with status $status ($work/power.log)"
+  exit 1
+fi
+if [ $breakdown != ok ]; then
   exit 1
 fi
 grep '^IDLE POWER PASS' "$work/power.log"

@@ -12,7 +12,7 @@ IR_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
 
 .PHONY: idle-power ir-limits capture-timing analog-spef
 
-# standard-cell power of the idle stretch against full load
+# standard-cell power of the idle stretch against full load, each split by clock branch and by unit
 idle-power:
 	CHECKS_WORK=$(CHECKS_WORK) PYTHON=$(or $(PYTHON),python3) scripts/idle_power.sh $(NETLIST) $(POWER_SPEF)
 
