@@ -228,6 +228,30 @@ inactive and ``MEN`` low in every cycle without an access. Each SRAM wrapper
 registers the macro's read data in a register placed beside its DOUT pins, so
 read data is available two edges after the edge that launches the request.
 
+The history and overlap-add SRAMs are on the ungated branch, and each is
+clocked, with its read register, through a ring gate of its own (the clock
+gate wrapper, ``scan_en`` on the test enable). The gate opens for an access
+and for the cycle after a read, in which the read register takes the new read
+data. The macro changes its read data only at a read, so in every other cycle
+the read register would load the value that it holds, and the read data is
+the same as with a free-running clock. A read flag on the ungated branch
+records a read in the previous cycle. The chip reset sets it, so the gate
+stays open while the reset is asserted and a read that the reset cut short
+still reaches the read register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - enabled
+   * - ``u_gate_hist``
+     - ``u_hist`` and its read register
+     - ``MEN`` high (history writer or window step), or the read flag set
+   * - ``u_gate_ola``
+     - ``u_ola`` and its read register
+     - ``MEN`` high (output reader, overlap-add step or its write queue), or the read flag set
+
 Working banks
 -------------
 
@@ -545,7 +569,9 @@ Clocks and resets
      - shift
 
 ``clk`` reaches the core through four root clock gates (``sg13g2_slgcp_1``,
-``scan_en`` on the test enable) and an ungated branch.
+``scan_en`` on the test enable) and an ungated branch. The history and
+overlap-add SRAMs are clocked from the ungated branch through ring gates of
+their own, which *Memory map and layouts* gives.
 
 .. list-table::
    :header-rows: 1
@@ -838,6 +864,10 @@ edge. Every other register that hangs on a trunk net more than 150 um from
 its driver gets a buffer of the trunk's type beside it, so that its clock pin
 sees at most 150 ps at the typical corner and it has as many tree levels as
 its neighbours.
+
+The history and overlap-add SRAMs take no buffer of their own. Each clock pin
+is on its ring gate's net together with its read register, so the SRAM and
+the read register are clocked alike.
 
 Analog routes
 -------------

@@ -675,21 +675,63 @@ module wola_core #(
   );
 
   // afe_if's claims on the rings go first, and an engine access in a claimed cycle is not served
+  logic        hist_men;
   logic        ola_engine_write;
   logic        ola_men;
   logic        ola_wen;
   logic [8:0]  ola_addr;
   logic [31:0] ola_din;
 
+  assign hist_men = hist_claim || eng_hist_men;
   assign ola_engine_write = queue_valid;
   assign ola_men = ola_claim || ola_engine_write || eng_ola_men;
   assign ola_wen = ola_claim ? ola_claim_we : ola_engine_write;
   assign ola_addr = ola_claim ? ola_claim_addr : ola_engine_write ? queue_addr : eng_ola_addr;
   assign ola_din = ola_claim ? 32'd0 : queue_data;
 
+  // Each ring gate opens for an access and for the cycle after a read, in which the read
+  // register loads. The macro changes dout only at a read, so while the gate is closed the
+  // read register already holds what it would load.
+  logic clk_hist;
+  logic clk_ola;
+  logic hist_read_q;
+  logic ola_read_q;
+
+  clock_gate u_gate_hist (
+    .clk    (clk_free),
+    .enable (hist_men || hist_read_q),
+    .scan_en(scan_en),
+    .gclk   (clk_hist)
+  );
+
+  clock_gate u_gate_ola (
+    .clk    (clk_free),
+    .enable (ola_men || ola_read_q),
+    .scan_en(scan_en),
+    .gclk   (clk_ola)
+  );
+
+  // The read flags run on the free clock and are set by the chip reset, so that the gates
+  // stay open through it and a read that the reset cut short still reaches the read register.
+  always_ff @(posedge clk_free or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      hist_read_q <= 1'b1;
+    end else begin
+      hist_read_q <= hist_men && !hist_claim;
+    end
+  end
+
+  always_ff @(posedge clk_free or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      ola_read_q <= 1'b1;
+    end else begin
+      ola_read_q <= ola_men && !ola_wen;
+    end
+  end
+
   sram_1p_512x32 u_hist (
-    .clk  (clk_free),
-    .men  (hist_claim || eng_hist_men),
+    .clk  (clk_hist),
+    .men  (hist_men),
     .wen  (hist_claim),
     .addr (hist_claim ? hist_claim_addr : eng_hist_addr),
     .din  (hist_claim_wdata),
@@ -697,7 +739,7 @@ module wola_core #(
   );
 
   sram_1p_512x32 u_ola (
-    .clk  (clk_free),
+    .clk  (clk_ola),
     .men  (ola_men),
     .wen  (ola_wen),
     .addr (ola_addr),
