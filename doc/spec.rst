@@ -595,6 +595,34 @@ their own, which *Memory map and layouts* gives.
      - divider, ``afe_if``, history and overlap-add SRAMs, synchronizers, TDM mailbox, status counters
      - always
 
+The ungated branch feeds three local clock gates of the same kind. Each is
+open only in the cycles in which a register behind it can load a new value,
+and while the reset of those registers is asserted and in the cycle after it,
+so that they see clock edges in reset. In every other cycle those registers
+would load the value that they hold, so the ports see the same values in
+every cycle as with a free-running clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enabled
+   * - ``u_afe_if.u_gate_sample``
+     - ``afe_if`` registers on ``clk``: history writer, output reader, ring clear, receiver word, ``clk`` side of the TDM mailbox
+     - while a strobe has not been taken, in the three cycles after it is taken, while a clear runs, while the slip flag is set, on a change of ``CTRL.run`` and while a received slot 0 word waits
+   * - ``u_host.u_gate_status``
+     - ``host_bridge`` request sequencing, sticky status bits, counters and ``EXPONENT``
+     - while the host bridge gate is open or a memory request is offered, while the rings are cleared, and on a hop done, hop dropped or slip pulse
+   * - ``u_mem_port.u_gate_access``
+     - host memory request and read data registers
+     - from a memory request until its read data is given back
+
+The divider, the reset registers, the flags that hold these gates open in
+reset, the ``irq`` and ``busy`` pad registers and the synchronizers of
+``prog_sel``, ``mute_n``, the SPI request and the two mailbox toggles stay on
+the free-running clock.
+
 Resets
 ------
 

@@ -3,6 +3,7 @@ module afe_if (
   input  logic        adc_clk,
   input  logic        rst_chip_n,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   input  logic [15:0] afe_mic0,
   input  logic [15:0] afe_mic1,
   input  logic        afe_mic_strobe,
@@ -41,7 +42,10 @@ module afe_if (
   logic        rcv_strobe_negq;
   logic        enable_negq;
 
-  // clk_free registers
+  // clk_free register
+  logic        reset_open_q;
+
+  // clk_sample registers
   logic        strobe_seen_q;
   logic        clear_request_q;
   logic        run_last_q;
@@ -79,6 +83,8 @@ module afe_if (
   logic [16:0] mix_sum;
   logic [15:0] mix_sat;
   logic        tx_free;
+  logic        sample_active;
+  logic        clk_sample;
 
   // converter capture and launch
   always_ff @(negedge adc_clk or negedge rst_core_n) begin
@@ -110,9 +116,33 @@ module afe_if (
   // a strobe toggles strobe_tgl_negq, so strobes in back-to-back adc_clk cycles are all seen
   assign new_sample = strobe_tgl_negq ^ strobe_seen_q;
 
+  // The gate stays open through the core and chip resets, so that the registers behind it
+  // see clock edges while reset and not only its falling edge.
+  always_ff @(posedge clk_free or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reset_open_q <= 1'b1;
+    end else begin
+      reset_open_q <= 1'b0;
+    end
+  end
+
+  // The registers behind the gate load only while a pair, a clear, a run change or a
+  // received word is in hand. The read and claim flags of a pair are set together with its
+  // take flags, so the take flags cover them.
+  assign sample_active = reset_open_q || new_sample || take1_q || take2_q || take3_q
+                      || tx_slip_q || clearing_q || ctrl_run != run_last_q
+                      || rx_req_sync != rx_ack_q;
+
+  clock_gate u_gate_sample (
+    .clk    (clk_free),
+    .enable (sample_active),
+    .scan_en(scan_en),
+    .gclk   (clk_sample)
+  );
+
   // strobe_seen_q has no reset and follows the toggle through every reset, so a reset never
   // shows a strobe, even from an unknown start
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk_sample) begin
     strobe_seen_q <= strobe_tgl_negq;
   end
 
@@ -122,7 +152,7 @@ module afe_if (
   assign clear_next = clear_start || (clearing_q && !clear_last);
   assign run_new = new_sample && ctrl_run && !clearing_q && !clear_start;
 
-  always_ff @(posedge clk_free or negedge rst_core_n) begin
+  always_ff @(posedge clk_sample or negedge rst_core_n) begin
     if (!rst_core_n) begin
       clear_request_q <= 1'b1;
       run_last_q <= 1'b1;
@@ -155,7 +185,7 @@ module afe_if (
   end
 
   // history writer and output reader claims
-  always_ff @(posedge clk_free or negedge rst_core_n) begin
+  always_ff @(posedge clk_sample or negedge rst_core_n) begin
     if (!rst_core_n) begin
       hist_wdata_q <= 32'd0;
       hist_claim_q <= 1'b0;
@@ -187,7 +217,7 @@ module afe_if (
   assign mix_sum = {pair[15], pair[15:0]} + {mix_addend[15], mix_addend};
   assign mix_sat = mix_sum[16] != mix_sum[15] ? {mix_sum[16], {15{!mix_sum[16]}}} : mix_sum[15:0];
 
-  always_ff @(posedge clk_free or negedge rst_core_n) begin
+  always_ff @(posedge clk_sample or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rcv_word_q <= 16'd0;
       rcv_tgl_q <= 1'b0;
@@ -218,7 +248,7 @@ module afe_if (
 
   assign tx_free = tx_ack_sync == tx_req_q;
 
-  always_ff @(posedge clk_free or negedge rst_chip_n) begin
+  always_ff @(posedge clk_sample or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
       tx_word_q <= 32'd0;
       tx_req_q <= 1'b0;

@@ -2,6 +2,7 @@ module host_bridge (
   input  logic        clk_free,
   input  logic        clk_host,
   input  logic        rst_chip_n,
+  input  logic        scan_en,
   input  logic [15:0] spi_req_addr,
   input  logic [31:0] spi_req_wdata,
   input  logic        spi_req_we,
@@ -37,6 +38,9 @@ module host_bridge (
 
   // clk_free registers
   logic        reset_open_q;
+  logic        irq_q;
+
+  // clk_status registers
   logic        req_seen_q;
   logic        decode_q;
   logic        wait_q;
@@ -46,7 +50,6 @@ module host_bridge (
   logic [15:0] drop_count_q;
   logic [15:0] slip_count_q;
   logic [4:0]  exponent_q;
-  logic        irq_q;
 
   // clk_host registers
   logic [15:0] addr_q;
@@ -71,6 +74,8 @@ module host_bridge (
   logic [3:0]  sticky_set;
   logic [31:0] reg_rdata;
   logic [31:0] mem_rdata_masked;
+  logic        status_active;
+  logic        clk_status;
 
   // request from the spi side
   sync_2ff u_sync_req (
@@ -85,6 +90,18 @@ module host_bridge (
   // the gate stays open through the chip reset, so that the clk_host registers also see clock
   // edges while reset and not only its falling edge
   assign en_host = new_req || decode_q || wait_q || reset_open_q;
+
+  // The sequencing, status and counter registers load only through the chip reset and for
+  // a host request, a memory request, a ring clear or a status event. A register write and
+  // a denied memory access both come with decode_q, which en_host holds.
+  assign status_active = en_host || mem_req_q || ring_clear || hop_done || hop_dropped || tx_slip;
+
+  clock_gate u_gate_status (
+    .clk    (clk_free),
+    .enable (status_active),
+    .scan_en(scan_en),
+    .gclk   (clk_status)
+  );
 
   // address decode
   assign reg_hit = addr_q[15:4] == 12'h000;
@@ -102,12 +119,18 @@ module host_bridge (
   always_ff @(posedge clk_free or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
       reset_open_q <= 1'b1;
+    end else begin
+      reset_open_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_status or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
       req_seen_q <= 1'b0;
       decode_q <= 1'b0;
       wait_q <= 1'b0;
       mem_req_q <= 1'b0;
     end else begin
-      reset_open_q <= 1'b0;
       if (new_req) begin
         req_seen_q <= req_sync;
       end
@@ -184,17 +207,15 @@ module host_bridge (
   assign sticky_clear = reg_write && addr_q[3:0] == 4'd2 ? wdata_q[11:8] : 4'd0;
   assign sticky_set = {tx_slip, mem_denied, hop_dropped, hop_done};
 
-  always_ff @(posedge clk_free or negedge rst_chip_n) begin
+  always_ff @(posedge clk_status or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
       sticky_q <= 4'd0;
       hop_count_q <= 16'd0;
       drop_count_q <= 16'd0;
       slip_count_q <= 16'd0;
       exponent_q <= 5'd0;
-      irq_q <= 1'b0;
     end else begin
       sticky_q <= (sticky_q & ~sticky_clear) | sticky_set;
-      irq_q <= |(sticky_q & irq_en_q);
       if (ring_clear) begin
         hop_count_q <= 16'd0;
         drop_count_q <= 16'd0;
@@ -212,6 +233,16 @@ module host_bridge (
           slip_count_q <= slip_count_q + 16'd1;
         end
       end
+    end
+  end
+
+  // irq is a pad register on the free-running clock, and it follows a write of irq_en_q one
+  // cycle later, when the status gate can already be closed
+  always_ff @(posedge clk_free or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      irq_q <= 1'b0;
+    end else begin
+      irq_q <= |(sticky_q & irq_en_q);
     end
   end
 

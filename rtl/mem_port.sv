@@ -1,6 +1,7 @@
 module mem_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mem_req,
   input  logic        mem_we,
   input  logic [1:0]  mem_sel,
@@ -26,9 +27,30 @@ module mem_port (
   logic [1:0]  sel_q;
   logic [3:0]  read_q;
   logic        rvalid_q;
+  logic        reset_open_q;
+  logic        access_active;
+  logic        clk_access;
+
+  // open through the chip reset, and from a request until its read data is given back
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open_q <= 1'b1;
+    end else begin
+      reset_open_q <= 1'b0;
+    end
+  end
+
+  assign access_active = reset_open_q || mem_req || men_q != 4'd0 || read_q != 4'd0 || rvalid_q;
+
+  clock_gate u_gate_access (
+    .clk    (clk),
+    .enable (access_active),
+    .scan_en(scan_en),
+    .gclk   (clk_access)
+  );
 
   // request registers, offered to the memory for one cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_access or negedge rst_n) begin
     if (!rst_n) begin
       men_q <= 4'd0;
       read_q <= 4'd0;
@@ -44,7 +66,7 @@ module mem_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     if (mem_req) begin
       we_q <= mem_we;
       addr_q <= mem_addr;

@@ -247,6 +247,7 @@ module wola_core #(
     .clk_free       (clk_free),
     .clk_host       (clk_host),
     .rst_chip_n     (rst_chip_n),
+    .scan_en        (scan_en),
     .spi_req_addr   (spi_req_addr),
     .spi_req_wdata  (spi_req_wdata),
     .spi_req_we     (spi_req_we),
@@ -298,6 +299,7 @@ module wola_core #(
     .adc_clk        (adc_clk),
     .rst_chip_n     (rst_chip_n),
     .rst_core_n     (rst_core_n),
+    .scan_en        (scan_en),
     .afe_mic0       (afe_mic0),
     .afe_mic1       (afe_mic1),
     .afe_mic_strobe (afe_mic_strobe),
@@ -344,6 +346,7 @@ module wola_core #(
   mem_port u_mem_port (
     .clk          (clk_free),
     .rst_n        (rst_chip_n),
+    .scan_en      (scan_en),
     .mem_req      (mem_req),
     .mem_we       (mem_we),
     .mem_sel      (mem_sel),
