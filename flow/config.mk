@@ -108,4 +108,4 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # final database
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/port_pins.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_setup.tcl
