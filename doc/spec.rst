@@ -793,10 +793,10 @@ the 2,140 um between the corner cells with I/O fillers between pads.
 
    * - region
      - content
-   * - north cluster, x 264 to 1,750, y 1,146 to 1,760
-     - banks 0 and 1 along the north edge, pins down (R0); banks 2 and 3 below them, pins up (MX); butterfly, MAC, address generator and the four bank ports in the 340 um channel between the rows
-   * - below the cluster, tops at y 1,066 or less
-     - twiddle and gain SRAMs, pins up (MX), under the gap between banks 2 and 3
+   * - north cluster, x 184 to 1,750, y 1,146 to 1,760
+     - banks 0 and 1 along the north edge, pins down (R0); banks 2 and 3 below them, pins up (MX), 160 um apart; butterfly, MAC, address generator and the four bank ports in the 340 um channel between the rows
+   * - below the cluster, tops at y 1,066
+     - twiddle SRAM under the east end of bank 2 and gain SRAM under the west end of bank 3, pins up (MX), with the gap's 160 um between them
    * - middle band, y 510 to 947
      - sequencer, root clock gates of the ungated branch, ``afe_if`` above the converter
    * - south-east, x 740 to 1,654, y 10 to 472
@@ -806,14 +806,20 @@ the 2,140 um between the corner cells with I/O fillers between pads.
    * - east edge
      - ``spi_slave``, ``host_bridge`` and ``tdm_port`` beside their pads
 
-Two banks side by side with an 80 um gap take 2 x 702.83 + 80 = 1,486 um,
-which sets the cluster's width. SRAMs keep orientation R0 or MX, lie on the
+The upper banks stand 80 um apart and the lower ones 160 um, so the lower
+row takes 2 x 702.83 + 160 = 1,566 um, which sets the cluster's width. SRAMs keep orientation R0 or MX, lie on the
 manufacturing grid and keep 80 um between neighbours, because 40 um channels
 between ten SRAMs do not route on this kit. Metal4 over the two-port banks is
 taken by their obstructions and supply pins, so about 250 nets (twiddle, gain,
 window, history and overlap-add data, their addresses and the sequencer's
 control) reach the channel through its open west end and the gap between banks
-2 and 3.
+2 and 3. The gap, and the channel of the same width between the twiddle and
+gain SRAMs below it, hold a placement blockage each, so that both are kept
+for wires. With the gap 80 um wide and open to cells, the placer filled it
+with butterfly cells, and with the twiddle and gain SRAMs 80 um apart under
+it, every net from the middle band passed between them; the clock and those
+nets then ran round bank 2 (route-11: 52 mm of the 160 mm of clock wire
+beyond the nets' pin boxes).
 
 Complex multipliers
 -------------------
@@ -877,6 +883,11 @@ directly, stands in the row nearest to that pad: ``irq``, ``busy``, the first
 stages of the ``prog_sel``, ``mute_n`` and ``spi_cs_n`` synchronizers, and the
 ``spi_miso`` and ``tdm_dout`` launch registers. The pad clock drives one root
 buffer in the channel, which feeds the four root gates and the ungated branch.
+Each of these five branches is split at the lower bank row before the tree is
+built. Its sinks below the row hang on a buffer of their own under the gap
+between banks 2 and 3 and get a tree of their own, so that each branch crosses
+the row once, through the gap, with one net. The tree builder clusters sinks
+without regard to the SRAMs, and trees built across the row ran round it.
 Each SRAM clock pin has a buffer of its own beside the pin, fed from the tree
 net two levels above the nearest leaf buffer, so that the SRAM is clocked about
 one buffer ahead of its registers and no register shares the SRAM's clock net.

@@ -111,6 +111,41 @@ foreach iterm $free_loads {
   $iterm connect [expr { [lsearch -exact $gates $inst] >= 0 ? $root_net : $free_net }]
 }
 
+# The lower bank row cuts the core in two, and the tree builder clusters
+# sinks without regard to it: in route-11, tree nets with sinks on both sides
+# ran round bank 2, 52 mm of the 160 mm of clock wire beyond their pin boxes.
+# Each branch's sinks below the row therefore get a buffer of their own under
+# the gap between banks 2 and 3, and a tree of their own, so that one net a
+# branch crosses the row, straight through the gap.
+set row_bottom [$south yMin]
+set south_x [expr { ([$south xMax] + [$east xMin]) / 2 - [ord::microns_to_dbu 30] }]
+set south_y [expr { $row_bottom - [ord::microns_to_dbu 11.34] }]
+set split_roots {}
+foreach net $tree_roots {
+  lappend split_roots $net
+  set south_loads {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if { [$iterm isInputSignal] && ([$box yMin] + [$box yMax]) / 2 < $row_bottom } {
+      lappend south_loads $iterm
+    }
+  }
+  if { [llength $south_loads] == 0 } { continue }
+  set south_name [regsub {^clock_} [$net getName] clock_south_]
+  set south_buffer [odb::dbInst_create $block $buffer_master ${south_name}_buffer]
+  place_at $south_buffer $south_x $south_y
+  [$south_buffer findITerm A] connect $net
+  set south_net [driven_net $block $south_buffer X $south_name]
+  foreach iterm $south_loads {
+    $iterm disconnect
+    $iterm connect $south_net
+  }
+  lappend split_roots $south_net
+  puts [format "%s: %d sinks below the bank row on %s" [$net getName] [llength $south_loads] $south_name]
+  set south_x [expr { $south_x + [ord::microns_to_dbu 12] }]
+}
+set tree_roots $split_roots
+
 # The tree builder gives macros a tree of their own, a few buffers deep, which
 # clocked the SRAMs 2.5 ns before their registers. Their clock pins, and the
 # test inputs of the clock muxes, are taken off until the register trees

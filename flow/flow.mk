@@ -6,11 +6,12 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wola_chip/$(FLOW_VARIANT)
 ECO_VARIANT = eco
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wola_chip/$(ECO_VARIANT)
 
+FLOW_CORES ?= 8
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(WOLA_FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
-  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place cts grt route finish check-floorplan ci-place place-image datapath-image
+.PHONY: synth floorplan place cts grt route finish check-floorplan ci-place place-image datapath-image bank-row-image
 synth floorplan place:
 	$(ORFS) $@
 
@@ -35,6 +36,11 @@ check-floorplan: place
 place-image: place
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_RESULTS)/3_place.png \
 	  openroad -no_init -gui -exit $(WOLA_FLOW_DIR)/save_image.tcl
+
+# the lower bank row with the butterfly channel above it, tree cells highlighted
+bank-row-image: place
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_RESULTS)/3_place_bank_row.png \
+	  openroad -no_init -gui -exit $(WOLA_FLOW_DIR)/bank_row_image.tcl
 
 # the placed datapath: each complex multiplier and the rest of the butterfly
 datapath-image: place

@@ -62,21 +62,36 @@ lassign [place_on_grid $bank0 $west_x $north_y R0] bank0_x bank0_y
 set east_x [snap_up [expr { $bank0_x + $bank_width + $spacing }] $site_width]
 place_on_grid $bank1 $east_x $bank0_y R0
 set south_y [expr { $bank0_y - $channel - $bank_height }]
-lassign [place_on_grid $bank2 $bank0_x $south_y MX] bank2_x bank2_y
+set south_gap 160.0
+lassign [place_on_grid $bank2 [expr { $east_x - $south_gap - $bank_width }] $south_y MX] bank2_x bank2_y
 place_on_grid $bank3 $east_x $bank2_y MX
 
-# twiddles and gains below the cluster, pins up under the gap between banks 2 and 3
+# The gap between banks 2 and 3 is the only way through the lower bank row
+# besides its west end. Placed cells filled it in earlier runs and left the
+# clock and the memories' nets to detour round bank 2, so it holds no cell.
+set gap_blockage [odb::dbBlockage_create $block \
+  [expr { [$core xMin] + [ord::microns_to_dbu [expr { $bank2_x + $bank_width }]] }] \
+  [expr { [$core yMin] + [ord::microns_to_dbu $bank2_y] }] \
+  [expr { [$core xMin] + [ord::microns_to_dbu $east_x] }] \
+  [expr { [$core yMin] + [ord::microns_to_dbu [expr { $bank2_y + $bank_height }]] }]]
+
+# Twiddles and gains below the cluster, pins up, on either side of a channel
+# under the gap between banks 2 and 3. Every net between the middle band and
+# the butterfly channel passes between them, so that channel is as wide as
+# the gap and holds no cell either.
 set twid [find_macro $block RM_IHPSG13_1P_256x32_c2_bm_bist u_twid]
 set gain [find_macro $block RM_IHPSG13_1P_256x16_c2_bm_bist u_gain]
 lassign [size_of $twid] twid_width twid_height
 lassign [size_of $gain] gain_width gain_height
-set gap_centre [expr { ($bank2_x + $bank_width + $east_x) / 2.0 }]
-set pair_width [expr { $twid_width + $spacing + $gain_width }]
 set pair_top [expr { $bank2_y - $spacing }]
-lassign [place_on_grid $twid [expr { $gap_centre - $pair_width / 2.0 }] \
+lassign [place_on_grid $twid [expr { $bank2_x + $bank_width - $twid_width }] \
   [expr { $pair_top - $twid_height }] MX] twid_x twid_y
-place_on_grid $gain [snap_up [expr { $twid_x + $twid_width + $spacing }] $site_width] \
-  [expr { $pair_top - $gain_height }] MX
+lassign [place_on_grid $gain $east_x [expr { $pair_top - $gain_height }] MX] gain_x gain_y
+set pair_blockage [odb::dbBlockage_create $block \
+  [expr { [$core xMin] + [ord::microns_to_dbu [expr { $twid_x + $twid_width }]] }] \
+  [expr { [$core yMin] + [ord::microns_to_dbu [expr { $pair_top - max($twid_height, $gain_height) }]] }] \
+  [expr { [$core xMin] + [ord::microns_to_dbu $gain_x] }] \
+  [expr { [$core yMin] + [ord::microns_to_dbu $pair_top] }]]
 
 # history, overlap-add, window and macrocode memories in the south-east, two
 # rows of two, all pins up: the lower row faces the channel between the rows,
