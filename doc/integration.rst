@@ -37,7 +37,10 @@ Supplies
 
 ``avdd`` and ``avss`` reach the converter by their own Metal3 routes and never
 join the core grid, so the board must supply them separately. The
-specification sets no power-up order between the three supplies.
+specification sets no power-up order between the three supplies. The analog
+pads' diodes join each analog pin to ``iovdd``, however, so while ``iovdd`` is
+down a live ``avdd`` feeds the I/O ring through them (see *Pad protection*).
+The board should bring ``iovdd`` up no later than ``avdd``.
 
 Reset and clocks
 ~~~~~~~~~~~~~~~~
@@ -226,16 +229,84 @@ carries at most half of the converter's current, which its views estimate at
 1 mA. The converter's layout must connect to these routes at its pins and must
 not add shapes on Metal3 or Metal4 outside its outline.
 
+Pad protection
+~~~~~~~~~~~~~~
+
+Each analog terminal and both analog supplies join the ``pad`` pin of their
+``sg13g2_IOPadAnalog`` cells, the pin that the bond pad also joins, and
+``padres`` is left open on all twelve pads. In the kit's netlist of the cell
+(``sg13g2_io``, CDL and SPICE views), ``pad`` carries the primary protection
+alone: a grounded-gate high-voltage NMOS clamp to ``iovss``, a high-voltage
+PMOS clamp to ``iovdd`` with its gate held off, a diode from ``iovss`` to
+``pad`` and a diode from ``pad`` to ``iovdd``. The secondary stage, a 587 ohm
+polysilicon resistor from ``pad`` to ``padres`` with small diodes from
+``padres`` to ``iovss`` and ``iovdd``, protects only what joins ``padres``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - converter pin
+     - pad cells
+     - pad pin
+     - protection at the converter pin
+     - the converter must bring
+   * - ``mic0_p``, ``mic0_n``, ``mic1_p``, ``mic1_n``
+     - ``u_pad_mic0_p``, ``u_pad_mic0_n``, ``u_pad_mic1_p``, ``u_pad_mic1_n``
+     - ``pad``
+     - primary clamps and diodes to ``iovdd`` and ``iovss``, no series resistance
+     - a series resistor and diodes to ``avdd`` and ``avss`` ahead of every gate on the pin
+   * - ``vref``, ``mic_bias``
+     - ``u_pad_vref``, ``u_pad_mic_bias``
+     - ``pad``
+     - primary clamps and diodes to ``iovdd`` and ``iovss``, no series resistance
+     - diodes to ``avdd`` and ``avss``, and a series resistor ahead of every gate on the pin
+   * - ``rcv_p``, ``rcv_n``
+     - ``u_pad_rcv_p``, ``u_pad_rcv_n``
+     - ``pad``
+     - primary clamps and diodes to ``iovdd`` and ``iovss``, no series resistance
+     - diodes to ``avdd`` and ``avss`` at the driver's output, and a series resistor ahead of any gate on the pin
+   * - ``avdd``
+     - ``u_pad_south_avdd0``, ``u_pad_west_avdd0``
+     - ``pad``
+     - primary clamps and diodes to ``iovdd`` and ``iovss``, no clamp to ``avss``
+     - a supply clamp from ``avdd`` to ``avss``
+   * - ``avss``
+     - ``u_pad_south_avss0``, ``u_pad_west_avss0``
+     - ``pad``
+     - primary clamps and diodes to ``iovdd`` and ``iovss``
+     - the same supply clamp
+
+The pad's diodes go to the 3.3 V I/O supply, not to ``avdd``, so they let a
+terminal rise to a diode drop above ``iovdd`` before they conduct, far above
+the converter's 1.2 V. During a discharge the converter pin sees the primary
+clamp's voltage with no resistor in between, which is why every terminal needs
+the converter's own secondary stage. No pad clamp lies between ``avdd`` and
+``avss``, so a discharge between them runs through the pad diodes and the
+supply clamps of the ``sg13g2_IOPadIOVdd`` cells unless the converter clamps
+it. Note that the diode from ``pad`` to ``iovdd`` also conducts whenever
+``avdd`` is up while ``iovdd`` is down, and then ``avdd`` feeds the I/O ring
+through its two pads.
+
 Fill over the outline
 ~~~~~~~~~~~~~~~~~~~~~
 
 The project's Metal1 to Metal5 fill covers the converter's outline too, apart
 from a 6 um band inside the outline that holds every pin. The converter's
 cell is empty in the GDS, so the kit's TopMetal, Activ and GatPoly fill cover
-its outline as well. Every fill shape that overlaps the outline, on every
-layer, is held in a cell of its own, ``afe_fill``, placed once in the top
-cell as ``u_afe_fill`` at the converter's corner, and that instance must be
-deleted when the converter's layout is merged.
+its outline as well. Every fill shape within the outline, on every layer, is
+held in a cell of its own, ``afe_fill``, placed once in the top cell as
+``u_afe_fill`` at the converter's corner, and that instance must be deleted
+when the converter's layout is merged.
+
+Outside the outline, a band is kept free of fill, so the converter's layout
+may place any shape up to its outline. The band is 1.0 um wide on Metal1 to
+Metal5 (MFil.d), 4.9 um on TopMetal1 and TopMetal2 (TM1Fil.d and TM2Fil.d),
+1.5 um on Activ (AFil.i) and 1.1 um on GatPoly (GFil.d to GFil.f). Each is
+the largest space that the kit's layout rules (*SG13G2 Layout Rules*) ask
+between that layer's fill and any drawn shape, which covers the fill's space
+to metal of its own layer (0.42 um in MFil.c, 3.0 um in TM1Fil.c and
+TM2Fil.c). Fill that crossed the outline is deleted with the band's, so
+nothing of ``afe_fill`` lies outside the outline.
 
 After the merge the kit's density rules apply to the whole chip. Each of
 Metal1 to Metal5 must cover 25% to 75% (fill included) of any 800 x 800 um

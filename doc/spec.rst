@@ -935,11 +935,43 @@ converter's pins. TopMetal fill is the kit's, and Activ and GatPoly fill lies
 outside every cell that has a layout. The converter's cell is empty in the
 GDS, so every layer is filled over its outline.
 
-Fill lies in the top cell, except the fill that overlaps the converter's
-outline, which is placed in cell ``afe_fill``. Its single instance
-``u_afe_fill`` sits at the converter's corner, and fill arrays that cross the
-outline are split into rows there. Integration deletes ``u_afe_fill`` when it
-merges the converter's layout.
+A band outside the converter's outline holds no fill on any layer, so the
+converter's own shapes may reach its outline. Each band is as wide as the
+largest space that the kit's layout rules (*SG13G2 Layout Rules*, sections
+5.6, 5.9, 5.18, 5.23 and 5.26) ask between that layer's fill and a drawn
+shape:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fill layer
+     - band (um)
+     - rule
+   * - Metal1 to Metal5
+     - 1.0
+     - MFil.d, to TRANS (MFil.c asks 0.42 um to the metal)
+   * - TopMetal1, TopMetal2
+     - 4.9
+     - TM1Fil.d and TM2Fil.d, to TRANS (TM1Fil.c and TM2Fil.c ask 3.0 um to the metal)
+   * - Activ
+     - 1.5
+     - AFil.i, to the edges of PWell:block
+   * - GatPoly
+     - 1.1
+     - GFil.d, GFil.e and GFil.f
+
+The project's Metal1 to Metal5 fill is placed clear of the band, and the
+kit's TopMetal, Activ and GatPoly fill that reaches into it, or crosses the
+outline, is deleted.
+
+Fill lies in the top cell, except the fill within the converter's outline,
+which is placed in cell ``afe_fill``. Its single instance ``u_afe_fill`` sits
+at the converter's corner, and fill arrays that cross the outline or its band
+are split into rows there. Integration deletes ``u_afe_fill`` when it merges
+the converter's layout. The band's fill is deleted rather than moved into
+``afe_fill`` because ``u_afe_fill`` goes at the merge and the converter's
+layout stays within its outline, so fill moved there from the band would count
+in the signed-off density but be missing from the merged chip.
 
 Post-route ECO
 --------------

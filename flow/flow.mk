@@ -63,7 +63,7 @@ ci-place: place
 # sealed and filled layout: the kit's seal ring and TopMetal fill, the
 # project's Metal1 to Metal5 fill, then Activ and GatPoly fill outside every
 # cell, all in the top cell except the fill over the converter's outline,
-# which moves to a cell of its own
+# which moves to a cell of its own; a band round that outline holds no fill
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
 KIT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)

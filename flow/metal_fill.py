@@ -33,6 +33,11 @@ DFPAD = (41, 0)
 PAD_KEEP_OUT = 8.0
 CONVERTER_BAND = 6.0
 
+# The converter's own layout may draw metal and bipolar devices up to its
+# outline, so fill also keeps out of a band outside it, as wide as the 1 um
+# that MFil.d asks from TRANS, which covers the 0.42 um of MFil.c from metal.
+CONVERTER_CLEARANCE = 1.0
+
 SPACE_TO_METAL = 0.42
 SPACE_TO_TRANS = 1.0
 BIG = 4.0
@@ -90,7 +95,7 @@ def main(chip_path, out_path):
         raise SystemExit("metal fill: no converter instance in the top cell")
     for inst in converters:
         placed = db.Region(outline).transformed(inst.cplx_trans)
-        no_filler += placed - placed.sized(-um(CONVERTER_BAND))
+        no_filler += placed.sized(um(CONVERTER_CLEARANCE)) - placed.sized(-um(CONVERTER_BAND))
 
     for name, layer in LAYERS.items():
         metal = region_of(layout, top, layer, DRAWING) + region_of(layout, top, layer, PIN)
