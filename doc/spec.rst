@@ -986,11 +986,19 @@ from its driver a tree buffer of its own, sizes up the driver of each net
 still over its slew or capacitance limit and buffers it halfway to loads over
 100 um away, gives each macro input still over its slew limit a driver beside
 the pin, then repairs setup and hold with 0.1 ns; then it repairs hold with
-0.1 ns in the shift and capture modes. It legalizes only the new and resized
-cells, removes the wires of the nets that the repair touched, routes every net
-globally again, and lets the detailed router start from the wires that are
-kept. The result is extracted again in a session of its own and timed in
-every mode. A second round runs on the first's result only where the first
+0.1 ns in the shift and capture modes. Before each of those two modes, the
+wires of the nets whose pins changed are removed and routed globally again,
+and those nets take estimated parasitics while every other net keeps its
+extracted ones. Checks that a generated clock launches or captures are
+repaired first in sessions with one corner loaded, setup at the slow corner
+and hold at the fast one, and are left out of the two-corner session, because
+with both corners loaded the timer gives such a clock the slow corner's
+latency up to its divider at the fast corner too. A round legalizes only the
+new and resized cells, removes the wires of the nets that the repair touched,
+routes every net globally again, and lets the detailed router start from the
+wires that are kept. The result is extracted again in a session of its own
+and timed in every mode, one corner a session, and the cells that the round
+added, removed and resized are counted by master (eco_cells.txt). A second round runs on the first's result only where the first
 leaves a setup or hold miss or a slew or capacitance violation, and it is kept
 only if it lowers the summed negative slack, or leaves it as it was and
 lowers the slew and capacitance violations. The kept round's

@@ -1,64 +1,20 @@
 # Post-route ECO on the routed database: clock fanout, slew, capacitance,
 # setup and hold repair in func, then hold repair in the shift and capture
-# modes,
-# with parasitics extracted from the routed wires, legalization of only the
-# new and resized cells, then global and detailed routing of the nets that
-# repair touched. It reads the finished
-# database of the base variant and writes 6_1_fill.odb of its own variant,
-# from which the flow's final report and GDS steps take over.
+# modes, with parasitics extracted from the routed wires, legalization of
+# only the new and resized cells, then global and detailed routing of the
+# nets that repair touched. It writes 6_1_fill.odb of its round's variant,
+# from which the flow's final report and GDS steps take over. Two short
+# sessions with one corner loaded (ECO_STAGE divided_setup and divided_hold)
+# come first in each round and repair the checks that a generated clock
+# launches or captures.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
-
-# The analog terminals go back to the special routes that the routers leave
-# alone, and analog_wires.tcl makes them ordinary wires again at the end.
-# Route-8's second round found them as ordinary wires, and its detailed
-# router rewrote five of them without their port terminal, so that sign-off's
-# extraction gave those five nets no port.
-set ::analog_route_nets {}
-foreach net_name {mic0_p mic0_n mic1_p mic1_n vref mic_bias rcv_p rcv_n} {
-  set net [[ord::get_db_block] findNet $net_name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    $net setNonDefaultRule NULL
-    lappend ::analog_route_nets $net_name
-  }
-}
-if { [llength $::analog_route_nets] > 0 } {
-  source [file join [file dirname [info script]] analog_routes.tcl]
-  puts "ECO: analog terminals [join $::analog_route_nets] drawn again as special routes"
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(ECO_CONSTRAINTS)/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FASTROUTE_TCL)
-
-# parasitics of the routed wires at each corner, scaled as sign-off scales
-# them (see eco_extract.tcl)
-proc read_corners { stem } {
-  read_spef -corner slow $::env(RESULTS_DIR)/${stem}_slow.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/${stem}_fast.spef
-}
-# extracted by eco_extract.tcl in a session of its own: extraction rewrites
-# the wires that it reads, which this stage keeps
-read_corners eco_before
-
-proc eco_report { label } {
-  puts "ECO $label:"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
-}
-eco_report "before repair"
+set block [ord::get_db_block]
+set ::eco_stage [expr { [info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "" }]
 
 # every cell's place, master and the net on each pin, so that the cells that
 # repair changes, moves or swaps pins on are known afterwards
-set block [ord::get_db_block]
 proc cell_state { inst } {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -72,8 +28,10 @@ proc cell_state { inst } {
 # and master only the nets on pins whose net changed. Route-9's test of the
 # second round counted every net of a changed cell, so a driver put beside one
 # SRAM pin sent all of that SRAM's nets to be routed again (2,234 nets), and
-# a bit-mask pin of bank 3 that was in limits came back over it.
-proc changed_nets { before } {
+# a bit-mask pin of bank 3 that was in limits came back over it. With moved
+# at 0 only the nets whose pins changed are returned, since the extraction
+# still fits the nets of a cell that took another master in its place.
+proc changed_nets { before {moved 1} } {
   set changed [dict create]
   set present [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -88,7 +46,7 @@ proc changed_nets { before } {
     if { $old eq $state } {
       continue
     }
-    if { [lindex $old 0] eq [lindex $state 0] && [lindex $old 1] eq [lindex $state 1] } {
+    if { !$moved || ([lindex $old 0] eq [lindex $state 0] && [lindex $old 1] eq [lindex $state 1]) } {
       foreach a [lindex $old 2] b [lindex $state 2] {
         if { $a ne $b } {
           dict set changed $a 1
@@ -107,17 +65,139 @@ proc changed_nets { before } {
   dict unset changed ""
   return $changed
 }
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
+
+# the cells as the round found them, kept by its first session for the rest
+set cells_file $::env(RESULTS_DIR)/eco_round_cells.tcl
+if { $::eco_stage eq "divided_setup" } {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+  }
+  set out [open $cells_file w]
+  puts $out [list set before $before]
+  close $out
+} else {
+  source $cells_file
 }
 
-remove_fillers
+set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+
+# Copies a SPEF without the nets in the dict names. Names are compared
+# without their escapes, which the database and the extraction place apart.
+proc filter_spef { from to names } {
+  set skip [dict create]
+  dict for {name flag} $names {
+    dict set skip [string map {\\ {}} $name] 1
+  }
+  set in [open $from]
+  set out [open $to w]
+  set map [dict create]
+  set copy 1
+  set dropped 0
+  while { [gets $in line] >= 0 } {
+    if { [regexp {^(\*\d+)\s+(\S+)$} $line -> index name] } {
+      dict set map $index [string map {\\ {}} $name]
+    } elseif { [regexp {^\*D_NET\s+(\S+)} $line -> net] } {
+      set net [expr { [dict exists $map $net] ? [dict get $map $net] : [string map {\\ {}} $net] }]
+      set copy [expr { ![dict exists $skip $net] }]
+      incr dropped [expr { !$copy }]
+    }
+    if { $copy } {
+      puts $out $line
+    } elseif { [string match {\*END*} $line] } {
+      set copy 1
+    }
+  }
+  close $in
+  close $out
+  return $dropped
+}
+
+# Parasitics of the routed wires at each corner, scaled as sign-off scales
+# them (see eco_extract.tcl), and extracted by eco_extract.tcl in a session
+# of its own, since extraction rewrites the wires that it reads. A net whose
+# pins this round has changed no longer fits its extraction: read from it,
+# the timer warned of each pin that had left the net (STA-1651, 1,001 pins
+# in a first round on a rebuild of route-11's base, 438 in route-11's second
+# round) and timed the net by the wires of its old pins. Such nets are
+# estimated from a global route of the present netlist instead, and the
+# others keep their extraction, which is read into the estimate's own
+# parasitics of each corner. The route covers every net, not only those
+# that changed since an incremental route was opened, since the round's
+# earlier sessions change nets too. The global router keeps the wires of a
+# net that has them, so the changed nets' wires, which end at pins that the
+# nets have lost, are removed first; they go before routing anyway. Left in
+# place on the first try, they gave 15 nets no route to their new pins
+# (GRT-0304) and shift-mode hold read -0.241 ns, and the 24 delay cells
+# that its repair added loaded functional setup paths: bank 1's b_addr[5]
+# ended the round at -0.260 ns, against -0.190 ns with the old parasitics.
+proc load_parasitics {} {
+  set changed [changed_nets $::before 0]
+  if { [dict size $changed] == 0 } {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
+    }
+    return
+  }
+  set removed 0
+  dict for {name flag} $changed {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    set kept $::env(RESULTS_DIR)/eco_kept_$corner.spef
+    set dropped [filter_spef $::env(RESULTS_DIR)/eco_before_$corner.spef $kept $changed]
+    read_spef -name $corner -corner $corner $kept
+  }
+  puts "ECO: [dict size $changed] nets with changed pins estimated from a global route (the wires of $removed\
+    removed), $dropped of them left out of the extraction"
+}
+
+# With both corners loaded the timer gives a generated clock the slow
+# corner's latency up to its divider at the fast corner too, and the fast
+# corner's early latency at the slow corner. On the routed base, checks
+# that adc_clk launches or captures read up to 1.7 ns worse that way than
+# with one corner loaded (slow-corner hold -0.224 ns against +1.322 ns,
+# slow-corner recovery -0.029 ns against +1.573 ns), so repair would add
+# delay that sign-off, one corner a session, does not ask for. The other
+# checks gave the same worst slacks both ways. The checks that a generated
+# clock launches or captures are therefore repaired by the divided stages
+# with one corner loaded and left out of the two-corner session, and the
+# divided stages leave every other check to it. The proc takes no argument,
+# since the timer's exception commands read the text of each proc call on
+# the stack as a list, and a call with an argument in braces stopped them.
+proc leave_out_checks {} {
+  set two_corners [expr { $::eco_stage eq "" }]
+  set others {}
+  foreach clock [all_clocks] {
+    if { [string is true [get_property $clock is_generated]] } {
+      if { $two_corners } {
+        set_false_path -from $clock
+        set_false_path -to $clock
+      }
+    } else {
+      lappend others $clock
+    }
+  }
+  if { !$two_corners } {
+    foreach capture $others {
+      set_false_path -from [all_inputs] -to $capture
+      foreach launch $others {
+        set_false_path -from $launch -to $capture
+      }
+    }
+  }
+}
 
 # One mode at a time: the timer's constraints are cleared and a mode's read
-# with the extracted parasitics. Nets that an earlier mode's repair changed
-# keep the parasitics that the extraction gave them, which the timer warns of
-# (STA-1651), until they are routed.
+# with the parasitics above.
 proc load_mode { mode } {
   sta::clear_sta
   read_sdc $::env(ECO_CONSTRAINTS)/$mode.sdc
@@ -126,10 +206,100 @@ proc load_mode { mode } {
     unset_case_analysis [get_ports scan_en]
   }
   set_propagated_clock [all_clocks]
-  read_corners eco_before
+  leave_out_checks
+  set_dont_use $::env(DONT_USE_CELLS)
+  load_parasitics
 }
 
+proc eco_report { label } {
+  puts "ECO $label:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+}
 
+# Divided stages: setup of the checks that a generated clock launches or
+# captures with the slow corner alone, then their hold with the fast corner
+# alone. The hold repair checks setup at the fast corner only, which is
+# taken as enough here: adc_clk's edges fall on clk edges, so each of these
+# checks spans a clk period at least, and the round check times their setup
+# at the slow corner.
+if { $::eco_stage ne "" } {
+  load_mode func
+  eco_report "$::eco_stage, checks of generated clocks, before repair"
+  if { $::eco_stage eq "divided_setup" } {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  } else {
+    repair_timing -hold -hold_margin 0.1 -repair_tns 100
+  }
+  eco_report "$::eco_stage, after repair"
+  write_db $::env(RESULTS_DIR)/6_0_eco_$::eco_stage.odb
+  exit
+}
+
+# The analog terminals go back to the special routes that the routers leave
+# alone, and analog_wires.tcl makes them ordinary wires again at the end.
+# Route-8's second round found them as ordinary wires, and its detailed
+# router rewrote five of them without their port terminal, so that sign-off's
+# extraction gave those five nets no port.
+set ::analog_route_nets {}
+foreach net_name {mic0_p mic0_n mic1_p mic1_n vref mic_bias rcv_p rcv_n} {
+  set net [$block findNet $net_name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    $net setNonDefaultRule NULL
+    lappend ::analog_route_nets $net_name
+  }
+}
+if { [llength $::analog_route_nets] > 0 } {
+  source [file join [file dirname [info script]] analog_routes.tcl]
+  puts "ECO: analog terminals [join $::analog_route_nets] drawn again as special routes"
+}
+
+load_mode func
+eco_report "before repair"
+
+remove_fillers
+
+# The cells that each step adds, removes or gives another master, by master,
+# for the round's record. Fill cells are left out, and the divided stages'
+# cells are counted against the round's input.
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { $master ni $::env(FILL_CELLS) } {
+      dict set masters [$inst getName] $master
+    }
+  }
+  return $masters
+}
+proc count_cells { step } {
+  set masters [cell_masters]
+  dict for {name master} $masters {
+    if { ![dict exists $::step_masters $name] } {
+      dict incr ::cell_changes [list $step added $master]
+    } elseif { [dict get $::step_masters $name] ne $master } {
+      dict incr ::cell_changes [list $step resized [dict get $::step_masters $name]>$master]
+    }
+  }
+  dict for {name master} $::step_masters {
+    if { ![dict exists $masters $name] } {
+      dict incr ::cell_changes [list $step removed $master]
+    }
+  }
+  set ::step_masters $masters
+}
+set ::step_masters [dict create]
+dict for {name state} $before {
+  if { [lindex $state 1] ni $::env(FILL_CELLS) } {
+    dict set ::step_masters $name [lindex $state 1]
+  }
+}
+set ::cells_before [dict size $::step_masters]
+set ::cell_changes [dict create]
+count_cells divided_clocks
 
 # buffers that this stage inserts by name, numbered in order
 set ::eco_buffers 0
@@ -453,17 +623,27 @@ proc mend_hold { threshold setup_room } {
 # repair_design, as in route-5's ECO; its margins cover the difference
 # between this extraction and sign-off's.
 buffer_macro_inputs 0.36
+count_cells macro_inputs
 buffer_pad_inputs 0.9
+count_cells pad_inputs
 repair_design -slew_margin 10 -cap_margin 10
+count_cells repair_design
 split_clock_fanout 8
+count_cells clock_fanout
 isolate_far_clock_pins 150 eco_clock_leaf
+count_cells clock_leaves
 repair_electrical
+count_cells electrical
 buffer_macro_inputs 0.36
+count_cells macro_inputs
 
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
+count_cells setup
 repair_timing -hold -hold_margin 0.1 -repair_tns 100
+count_cells hold_func
 func_setup_slacks
 mend_hold 0.05 1.5
+count_cells delay_cells_func
 
 # Hold in the test modes last: in shift every register shares scan_clk,
 # and in capture the clock domains meet on the pad clock, so their hold
@@ -476,7 +656,9 @@ foreach mode {shift capture} {
   puts "ECO $mode hold before repair:"
   report_worst_slack -min -digits 3
   repair_timing -hold -hold_margin 0.1 -repair_tns 100
+  count_cells hold_$mode
   mend_hold 0.05 1.5
+  count_cells delay_cells_$mode
   report_worst_slack -min -digits 3
 }
 load_mode func
@@ -532,6 +714,7 @@ proc buffer_changed_macro_inputs { before } {
   puts "ECO: $count macro inputs on changed nets given a driver beside the pin"
 }
 buffer_changed_macro_inputs $before
+count_cells changed_macro_inputs
 
 # only new and resized cells move in legalization
 set locked {}
@@ -643,6 +826,21 @@ while { [check_antennas] && $rounds < 3 } {
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+count_cells antennas
+
+# cells by step and master, with the round's totals, in the log and in
+# eco_cells.txt beside the round's summary
+set out [open $::env(RESULTS_DIR)/eco_cells.txt w]
+puts $out "cells_before $::cells_before"
+puts $out "cells_after [dict size $::step_masters]"
+puts "ECO cells: $::cells_before before the round, [dict size $::step_masters] after it, fill cells aside"
+dict for {key count} $::cell_changes {
+  lassign $key step change master
+  puts $out "$step $change $master $count"
+  puts [format "ECO cells: %-22s %-8s %-40s %5d" $step $change $master $count]
+}
+close $out
+
 source [file join [file dirname [info script]] analog_wires.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -81,30 +81,56 @@ $(FLOW_RESULTS)/6_final.gds:
 # Post-route ECO, in rounds of a variant each: slew, capacitance, hold and
 # setup repair on the routed database with its extracted parasitics, an
 # incremental route of the nets it touched, then extraction and timing of the
-# result in a session of its own. A second round runs only where the first
-# leaves violations, and is kept only if it lowers the summed negative slack,
-# or leaves it and lowers the slew and capacitance violations; timing comes
-# first, since route-8's second round met setup (-0.319 ns before) with five
-# more slew violations and an earlier rule kept the first. The flow's own
-# final report and GDS steps then run on the kept round.
+# result. A second round runs only where the first leaves violations, and is
+# kept only if it lowers the summed negative slack, or leaves it and lowers
+# the slew and capacitance violations; timing comes first, since route-8's
+# second round met setup (-0.319 ns before) with five more slew violations
+# and an earlier rule kept the first. The flow's own final report and GDS
+# steps then run on the kept round.
+#
+# With both corners in one session the timer gives a generated clock the
+# slow corner's latency up to its divider at the fast corner too, which only
+# the checks that such a clock launches or captures see. Those are repaired
+# first with one corner loaded, setup at the slow corner and hold at the
+# fast, and the two-corner session leaves them out. The round check times
+# one corner a session, as sign-off does, and takes the worse corner's
+# figures.
 ECO_ROUNDS = $(FLOW_WORK)/results/ihp-sg13g2/wola_chip/$(ECO_VARIANT)_round
 ECO_VIOLATIONS = awk '($$1 ~ /_wns$$/ && $$2 < 0) || ($$1 ~ /^(slew|capacitance)$$/ && $$2 > 0) { found = 1 } END { exit !found }'
 ECO_SCORE = awk '$$1 ~ /_tns$$/ { tns += $$2 } $$1 ~ /^(slew|capacitance)$$/ { count += $$2 } END { printf "%.3f %d\n", tns, count }'
+ECO_JOIN = awk '$$1 ~ /_(wns|tns)$$/ && (!($$1 in worst) || $$2 < worst[$$1]) { worst[$$1] = $$2 } \
+  $$1 == "violation" && !(($$2, $$3) in seen) { seen[$$2, $$3] = 1; count[$$2]++ } \
+  END { split("setup_wns setup_tns hold_wns hold_tns", keys, " "); \
+        for (i = 1; i <= 4; i++) { if (!(keys[i] in worst)) exit 1; print keys[i], worst[keys[i]] } \
+        print "slew", count["slew"] + 0; print "capacitance", count["capacitance"] + 0 }'
 
 .PHONY: eco-round
 eco-round:
 	mkdir -p $(ECO_ROUNDS)_$(ROUND)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)_round_$(ROUND) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_extract ECO_ODB=$(ECO_INPUT) ECO_STEM=eco_before
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)_round_$(ROUND) CORNERS=slow run RUN_SCRIPT=$(WOLA_FLOW_DIR)/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_divided_setup ECO_STAGE=divided_setup ECO_ODB=$(ECO_INPUT) \
+	  ECO_CONSTRAINTS=$(WOLA_ROOT_DIR)/constraints
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)_round_$(ROUND) CORNERS=fast run RUN_SCRIPT=$(WOLA_FLOW_DIR)/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_divided_hold ECO_STAGE=divided_hold \
+	  ECO_ODB=$(ECO_ROUNDS)_$(ROUND)/6_0_eco_divided_setup.odb ECO_CONSTRAINTS=$(WOLA_ROOT_DIR)/constraints
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)_round_$(ROUND) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_ODB=$(ECO_INPUT) ECO_CONSTRAINTS=$(WOLA_ROOT_DIR)/constraints
+	  ECO_ODB=$(ECO_ROUNDS)_$(ROUND)/6_0_eco_divided_hold.odb ECO_CONSTRAINTS=$(WOLA_ROOT_DIR)/constraints
 	test -e $(ECO_ROUNDS)_$(ROUND)/6_1_fill.odb
-	rm -f $(ECO_ROUNDS)_$(ROUND)/eco_summary.txt
+	test -s $(ECO_ROUNDS)_$(ROUND)/eco_cells.txt
+	rm -f $(ECO_ROUNDS)_$(ROUND)/eco_summary*.txt
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)_round_$(ROUND) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=6_2_eco_check ECO_ODB=$(ECO_ROUNDS)_$(ROUND)/6_1_fill.odb ECO_STEM=eco_after \
-	  ECO_SUMMARY=$(ECO_ROUNDS)_$(ROUND)/eco_summary.txt ECO_CONSTRAINTS=$(WOLA_ROOT_DIR)/constraints
-	test -s $(ECO_ROUNDS)_$(ROUND)/eco_summary.txt
-	cat $(ECO_ROUNDS)_$(ROUND)/eco_summary.txt
+	  RUN_LOG_NAME_STEM=6_2_eco_check ECO_ODB=$(ECO_ROUNDS)_$(ROUND)/6_1_fill.odb ECO_STEM=eco_after
+	for corner in slow fast; do \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)_round_$(ROUND) CORNERS=$$corner run RUN_SCRIPT=$(WOLA_FLOW_DIR)/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=6_2_eco_check_$$corner ECO_ODB=$(ECO_ROUNDS)_$(ROUND)/6_1_fill.odb ECO_STEM=eco_after \
+	    ECO_SUMMARY=$(ECO_ROUNDS)_$(ROUND)/eco_summary_$$corner.txt ECO_CONSTRAINTS=$(WOLA_ROOT_DIR)/constraints || exit 1; \
+	  test -s $(ECO_ROUNDS)_$(ROUND)/eco_summary_$$corner.txt || exit 1; \
+	done
+	$(ECO_JOIN) $(ECO_ROUNDS)_$(ROUND)/eco_summary_slow.txt $(ECO_ROUNDS)_$(ROUND)/eco_summary_fast.txt \
+	  > $(ECO_ROUNDS)_$(ROUND)/eco_summary.txt
+	cat $(ECO_ROUNDS)_$(ROUND)/eco_summary.txt $(ECO_ROUNDS)_$(ROUND)/eco_cells.txt
 
 $(FINAL_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/eco.tcl $(WOLA_FLOW_DIR)/eco_extract.tcl \
   $(WOLA_FLOW_DIR)/clock_leaves.tcl $(WOLA_FLOW_DIR)/analog_wires.tcl $(MODE_SDCS)
@@ -121,7 +147,8 @@ $(FINAL_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/eco.t
 	  fi; \
 	fi; \
 	echo "ECO: round $$kept kept"; \
-	mkdir -p $(FINAL_RESULTS) && cp $(ECO_ROUNDS)_$$kept/6_1_fill.odb $(ECO_ROUNDS)_$$kept/eco_summary.txt $(FINAL_RESULTS)/
+	mkdir -p $(FINAL_RESULTS) && cp $(ECO_ROUNDS)_$$kept/6_1_fill.odb $(ECO_ROUNDS)_$$kept/eco_summary.txt \
+	  $(ECO_ROUNDS)_$$kept/eco_cells.txt $(FINAL_RESULTS)/
 	cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
