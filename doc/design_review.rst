@@ -67,7 +67,9 @@ First review
        reach the butterfly channel only through the gap between banks 2 and 3.
      - serious
      - 80 um between macros, cluster at x 264 to 1,750, twiddle and gain SRAMs
-       pins up under the gap.
+       pins up under the gap. Since route-12 the gap is 160 um, the cluster runs
+       from x 184, and the gap and a channel of the same width between the
+       twiddle and gain SRAMs hold placement blockages.
      - global-route congestion report and layout picture of the first routed run
    * - With strobes every ``adc_clk`` cycle a late hop runs with one overwritten
        sample and is not flagged.

@@ -12,3 +12,8 @@ route-8,ECO round 2 sealed and filled; sign-off without drc's last deck,+0.016 (
 route-9,ECO round 2 sealed and filled; whole sign-off and the project's checks in one make (base built at 4385e02 and the ECO pulled after it),+0.031 (sign-off slow corner); +0.031 (ECO check),0.00 (ECO check),+0.063 (sign-off fast corner); -0.014 (ECO check with both corners loaded),0,router 0; drc passes (818 bond-pad markers inside black boxes not counted); LVS passes,45833 loaded nets; cell area as route-10,4385e02 (base) with the ECO of 003ea38
 route-10,ECO round 2 sealed and filled on route-9's base (copied); sign-off without drc then drc on its own; project checks,+0.089 (sign-off slow corner); +0.089 (ECO check),0.00 (ECO check),+0.062 (sign-off fast corner); +0.029 (ECO check with both corners loaded),0,router 0; LVS passes; drc passes on its own run (818 bond-pad markers inside black boxes not counted),45911 placed cells; 649236 um2 of cells; utilization 54.3% (sign-off),route-9's base with the ECO of 5de0b1f
 route-11,whole make signoff in one piece from a clean clone: base; ECO rounds 1 and 2 (round 2 kept); seal and fill; sign-off --record; project checks,+0.089 (sign-off slow corner); +0.089 (ECO check),0.00 (ECO check),+0.062 (sign-off fast corner); +0.029 (ECO check with both corners loaded),0,router 0; drc passes (818 bond-pad markers inside black boxes not counted); LVS passes,45911 placed cells; 649236 um2 of cells; utilization 54.3% (sign-off),ee451b1
+grt-1,global route (gap 160 um blocked),not read,not read,not read,0,not run,not read,9a6f367's gap alone on 102ca41's RTL; clock guides 29.1% beyond their boxes
+grt-2,global route (gap blocked; twiddle and gain under bank 2),not read,not read,not read,21 (incremental route stopped),not run,not read,stopped: overflow at the bank row's ends
+grt-3,global route (gap blocked; clock split; RTL of 531f7c9),-0.74 (global route),-8.65,not read,17 (first pass),not run,not read,clock guides 16.0% beyond their boxes
+route-12,base routed; ECO round 1 (scripts before ca8c195),-0.76 (base; flow); -1.927 (ECO round 1 check),-10.30; -69.06,+0.076 (ECO round 1 check),0,router 0 (base),1685297 um2 design area (54%),9a6f367; clock wire 13.3% beyond boxes; idle 4.7% before the ECO (flow's parasitics)
+grt-4,global route from route-12's placement (TDM bit clock split too),not read,not read,not read,5 (first pass),not run,not read,not kept: clock guides 13.4% beyond their boxes

@@ -16,29 +16,39 @@ cells.
 The picture is the routed chip of run route-11 after the post-route ECO, as
 the flow's final report draws it (byte for byte route-10's picture).
 
-**The design is not signed off.** The figures of this README come from run
-**route-11**: `make signoff SIGNOFF_ARGS='-j 8 --record'` in one piece, in a
-clean clone of commit ee451b1 with an empty build folder and a HOME of its
-own: synthesis to the routed database, the ECO's two rounds, the seal and
-fill, the whole sign-off and every project check (runs/route-11.rst,
-runs/signoff-route-11.rst). Sign-off ended **SIGNOFF OPEN**: 28 checks pass
-and the only open check is parasitics, on its 'tool:' row (the bond pad
-pin of the eight analog terminal nets, below). Every project check passes.
-Commits after ee451b1 change only the hand-off timing models' constraints
-(flow/write_views.tcl), documents and records, none of them an input of
-`make signoff`.
+**The design is not signed off.** The targets table gives the figures of
+release 1.0, from run **route-11**: `make signoff SIGNOFF_ARGS='-j 8
+--record'` in one piece, in a clean clone of commit ee451b1 with an empty
+build folder and a HOME of its own: synthesis to the routed database, the
+ECO's two rounds, the seal and fill, the whole sign-off and every project
+check (runs/route-11.rst, runs/signoff-route-11.rst). Sign-off ended
+**SIGNOFF OPEN**: 28 checks pass and the only open check is parasitics, on
+its 'tool:' row (the bond pad pin of the eight analog terminal nets, below).
+Every project check passes. Release 1.0 is commit 102ca41, which still builds
+those figures from its own checkout (see Release 1.0 below).
+
+**The main branch is past release 1.0 and has not been signed off.** Work
+towards release 1.1 (see Release 1.1 below) has changed the RTL, the
+floorplan, the clock tree, the fill and the ECO since 102ca41. No `make
+signoff` has run on it. Its only layout run so far, route-12 (commit 9a6f367,
+stopped before sign-off), meets the idle-power goal by a wide margin before
+the ECO but misses setup by 1.9 ns after the ECO's first round, so the head
+of the branch is work in progress, not a release.
 
 `signoff run signoff/wola_chip.toml --release` on route-11's database ends
 **SIGNOFF FAIL**, on the same parasitics row alone, since the release bars
-admit no open row (runs/release-1.0.rst; see Release 1.0 below).
+admit no open row (runs/release-1.0.rst).
 
-**RTL freeze:** the RTL is frozen at commit fbc029a, after one batch of
-changes to the RTL frozen at d616f86, each with its reason: the complex
-multiplier restructured as radix-4 Booth digits and a carry-save tree
-(commit 3eef151; route-6's setup misses, all in its partial products), and
-a hop caught by a ring clear abandoned (commit 1a84778; the bench's
-`+test=rerun`, which failed on the old RTL). A later RTL change needs a
-reason from a report, a review finding or a failing test.
+**RTL freeze:** the RTL for release 1.1 is frozen at commit 531f7c9. It adds
+to release 1.0's RTL (frozen at fbc029a) two changes, each with its reason
+from the idle-power breakdown of route-11 (runs/idle-power-route-11.rst),
+where the ungated branch takes 88% of idle power: the history and overlap-add
+SRAMs clocked through gates of their own (commit 0927019), and `afe_if`, the
+host bridge's status and counters and the host memory port clocked on their
+events (commit 531f7c9). Release 1.0's RTL freeze was fbc029a, after the
+complex multiplier's restructuring (3eef151) and the abandoned hop on a ring
+clear (1a84778). A later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 ## Targets and results
 
@@ -63,7 +73,8 @@ reason from a report, a review finding or a failing test.
 | static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.64% (7.73 mV), VSS 0.51% (6.17 mV) | route-11 sign-off, ee451b1 |
 | current per grid segment | technology LEF's DC limits | pass (worst: a Metal1 VSS rail at 45.8% of its limit) | route-11 (`make ir-limits`), ee451b1 |
 | full-load power (sign-off workload, typical) | recorded | 143.7 mW in all, of which 98.1 mW in the pads, 18.0 mW clock, 8.8 mW in the SRAMs and 1.2 mW leakage (sign-off's figures) | route-11 sign-off, ee451b1 |
-| idle power | at most 15% of full load | 14.9% (5.586 of 37.383 mW of standard-cell power) | route-11 (`make idle-power`), ee451b1 |
+| idle power | at most 15% of full load (release 1.1 goal: 12%, with full load at most 37.38 mW) | 14.9% (5.586 of 37.383 mW of standard-cell power); route-12's routed base before the ECO, with the flow's own parasitics: 4.7% (1.490 of 31.745 mW), an estimate | route-11 (`make idle-power`), ee451b1; route-12, 9a6f367 |
+| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 32.8% (52,579 of 160,288 um) in route-11's base; 13.3% (16,516 of 123,741 um) in route-12's base | flow's final report (clock_wire.rpt), rebuilt 102ca41 and 9a6f367 |
 | scan shift, four chains | pass | pass: 880, 880, 881 and 880 flops at 50 ns | route-11 (`make scan-shift`), ee451b1 |
 | four-state reset check | no unknown control output | passes on the RTL and the routed netlist | route-11 (`make xcheck`), ee451b1 |
 | capture-mode timing | >= 0 | setup +4.65 ns and hold +0.260 ns at the slow corner; setup +9.99 ns and hold +0.015 ns at the fast corner | route-11 (`make capture-timing`), ee451b1 |
@@ -77,14 +88,15 @@ and corner.
 
 ## Release 1.0
 
-Release 1.0 is cut from run route-11's database. **Its figures come from
-commit ee451b1** (route-11: `make signoff` from a clean checkout of that
-commit, in one piece). The release commit adds to ee451b1 only the hand-off
-timing models' constraints, documents and records; none of them is an input
-of `make signoff`, so a clean checkout of the release commit rebuilds the
-same database (route-11 repeated route-10's figures and picture exactly at
-8 threads) and the same figures. That is reasoned from the inputs; the
-release commit itself has not run `make signoff`.
+Release 1.0 is commit **102ca41**, cut from run route-11's database. **Its
+figures come from commit ee451b1** (route-11: `make signoff` from a clean
+checkout of that commit, in one piece). The release commit adds to ee451b1
+only the hand-off timing models' constraints, documents and records; none of
+them is an input of `make signoff`. A rebuild of 102ca41 from a clean
+checkout (`make sealed-gds` at 8 threads, then sign-off's extraction and
+`make idle-power`) gave route-11's idle-power figures to the last digit and
+its clock wire to the micron (runs/idle-power-route-11.rst); the rest of
+sign-off was not run on that rebuild.
 
 - `signoff run signoff/wola_chip.toml --release` on route-11's database:
   **SIGNOFF FAIL**, 29 checks passed, failed: parasitics, the 'tool:' row
@@ -102,9 +114,39 @@ release commit itself has not run `make signoff`.
   PASSED and HANDOFF TIMING PASSED in each mode at each corner, HANDOFF CHECK
   PASSED. No view is committed.
 
+## Release 1.1 (in progress, not released)
+
+Release 1.1 is to recover idle power with margin and remove the clock tree's
+detours round the bank rows, with a fill band round the converter and the
+ECO's timing views corrected, all in one rebuild whose figures come from its
+own whole sign-off. That sign-off has not run. What is in the branch, and
+what it has shown so far:
+
+| change | commits | before (release 1.0, route-11) | after, so far |
+|---|---|---|---|
+| idle power broken down by clock branch and unit in `make idle-power` | 0e29b55 | ungated branch 4.90 of 5.59 mW idle; pad branch 0.50 mW; trunk 0.11 mW | route-12's base: ungated branch 0.84 mW, pad branch 0.46 mW, trunk 0.11 mW |
+| clock gates for the history and overlap-add SRAMs, `afe_if`, the host bridge's status and the host memory port | 0927019, 531f7c9 | idle 5.586 / full 37.383 mW, 14.9% | route-12's base, flow's parasitics, before the ECO: 1.490 / 31.745 mW, 4.7% (estimate) |
+| the gap between banks 2 and 3 at 160 um and blocked, a blocked channel between the twiddle and gain SRAMs, each clock branch split at the bank row | 9a6f367 | clock wire beyond the pin boxes 32.8% (160.3 mm routed) | 13.3% (123.7 mm); goal 10% not met |
+| routed clock wire against each net's box in the flow's final report | 142609d | no report | clock_wire.rpt and the summary lines in each final report |
+| a band round the converter's outline free of fill; the analog pads' protection in the integration notes | 3ce55f1 | fill up to the outline | no fill within 1.0 um (Metal1 to Metal5), 4.9 um (TopMetal), 1.5 um (Activ) and 1.1 um (GatPoly); checked on a copy of route-11's layout only |
+| the ECO's shift and capture repairs on fresh estimates of changed nets; generated clocks repaired one corner a session; cells counted by master | ca8c195 | 1,001 and 438 STA-1651 warnings in rounds 1 and 2; round 2 check fast hold +0.029 ns with both corners loaded | on route-11's base: 0 warnings; round 2 setup +0.088 ns, fast hold +0.099 ns one corner a session; round 1 added 370 delay cells (route-11's log said 187 hold buffers and added 378) |
+
+Slacks by mode and corner before the change are route-11's (doc/results.rst);
+after the change there are none yet from sign-off. Route-12's ECO round 1
+read setup -1.927 ns (TNS -69.06) at the slow corner and hold +0.076 ns, with
+24 slew and 3 capacitance violations: the ECO used the scripts before
+ca8c195, and the worst paths run in complex multiplier 0 through placement
+repair buffers that the legalizer put just below bank 3, so that the
+multiplicand's net runs round the bank (runs/route-12.rst). Route-11's base
+was -0.26 ns before its ECO and route-12's -0.76 ns. That is the next work,
+with the remaining clock detours (the TDM leaf to the north-east corner, the
+pad branch's first nets, and the Steiner length of leaf nets, which alone is
+8.4% of clock wire in route-12).
+
 ## What is closed and what is open
 
-Closed: the specification, the interface specification, the pad order, the
+Closed for release 1.0 (commit 102ca41, figures from route-11 at ee451b1):
+the specification, the interface specification, the pad order, the
 integration notes, the results and the review table (doc/); the bit-exact
 reference model and its cases; the full RTL at `NUM_CMUL` = 2, frozen at
 fbc029a; the self-checking bench, with a run for `CTRL.run` set again while a
@@ -120,14 +162,34 @@ project's metal fill with the fill over the converter's outline in a cell
 of its own, `afe_fill`); the floorplan and pad-order check, the four-state
 reset check, the scan shift simulation, idle power, the current-limit,
 capture-timing and analog-parasitics scripts; the hand-off views and their
-read-back check (passed on route-11's views); setup, hold, the electrical limits, the
-clock checks, drc, LVS and every other sign-off check but the 'tool:' row,
-at every corner and mode, in one `make signoff` from a clean checkout
-(route-11); CI (`.ci/run`) green on a clean clone with an empty HOME at
-commit 31dc051; the commit after it changes only this line.
+read-back check (passed on route-11's views); setup, hold, the electrical
+limits, the clock checks, drc, LVS and every other sign-off check but the
+'tool:' row, at every corner and mode, in one `make signoff` from a clean
+checkout (route-11).
+
+Done on the main branch since release 1.0, and not yet through `make
+signoff`: the idle-power breakdown and route-11's record of it; the RTL for
+release 1.1 (frozen at 531f7c9), which passes the bench (15 of 15), coverage
+(99.2% of lines, 98.4% of branches), mutants and the four-state reset check
+on the RTL; the kept channel through the lower bank row and the split clock
+trees; the clock wire report; the fill band round the converter and the
+analog pads' protection note; the ECO's fresh estimates and one-corner
+sessions for generated clocks. CI (`.ci/run`) passed on a clean clone of
+3ce55f1 with an empty HOME in 21 minutes; the commits after it change the
+ECO (which CI does not run), documents and records.
 
 Open:
 
+- Release 1.1 is not built: its own `make signoff`, `signoff run --release`,
+  `make handoff handoff-check`, and the records of that run have not run.
+  Route-12 misses setup by 1.9 ns after the ECO's first round (Release 1.1
+  above), so the equivalence, gate simulation, crossings and timing checks
+  of the new RTL and floorplan have not been seen to pass.
+- The clock wire goal of release 1.1 (at most 10% beyond the nets' boxes) is
+  not met: 13.3% in route-12's base, against 32.8% before. One further
+  attempt, splitting the TDM bit clock at the bank row as well, removed its
+  1.3 mm detour, but two gate branches' feed nets then ran round bank 2,
+  13.4% in all (runs/route-12.rst).
 - Sign-off reports the eight analog terminal nets partly annotated at every
   corner: the pin left without parasitics is that of the bond pad's cover
   cell (`IO_BOND_u_pad_mic0_p/pad` and the like), which joins the pad's own
@@ -139,50 +201,45 @@ Open:
   and route-11, with the same result. `make analog-spef` stands in and
   passes. This keeps sign-off at SIGNOFF OPEN and the release bars at
   SIGNOFF FAIL: the design is not signed off.
-- Surviving mutants of the last mutants run (sign-off's draw): the gain
-  memory's read enable during writes (21), the butterfly's `valid_q` never
-  reset (25, 94), `op_valid_q[0]` stuck at 1 (93), bank port 0's `wr_men_q`
-  never reset (99) and bank 2's read hit forced (107) stay survivors, with
-  reasons from reading the RTL that no tool has checked and no test that
-  catches them. The sequencer's Drain case match stuck at 1 for the block
-  exponent (109) is proved to change no output (`make mutant-proof-drain`,
-  SymbiYosys, abc pdr, about ten minutes). Bit 7 of the saturation test's
-  operand (route-6's survivor 25, not drawn in the last run) is proved
-  equivalent by `make mutant-proofs`.
+- Surviving mutants of CI's mutants run on 3ce55f1 (sign-off's draw; the
+  RTL changes moved the numbers): the gain memory's read enable during
+  writes (21), the butterfly's `valid_q` never reset (26, 94),
+  `op_valid_q[0]` stuck at 1 (93), bank port 0's `wr_men_q` never reset
+  (99) and bank 2's read hit forced (106) stay survivors, the same six as in
+  release 1.0 (21, 25, 93, 94, 99, 107 there), with reasons from reading the
+  RTL that no tool has checked and no test that catches them. New: the host
+  memory port's `men_q` never reset (18), which the bench does not see on
+  release 1.0's RTL either. The sequencer's drain case match stuck at 1 for
+  the block exponent (108, 109 in release 1.0) is proved to change no output
+  (`make mutant-proof-drain`). Bit 7 of the saturation test's operand is
+  proved equivalent by `make mutant-proofs`. The bench is locked, so these
+  wait for a release after 1.1.
+- The history ring gate's read flag is not checked by the bench: without it
+  the last history read of each window pass is lost, but every case's window
+  has tap 511 at zero, so no output changes. A mutant on that term would
+  survive if drawn.
 - The bench's runs are near the 40 s that sign-off advises for gate
   simulation and mutants: sign-off's RTL simulation figure is 37.4 s in
   route-11 (an earlier reading gave 45 s).
 - Weaknesses found on the way:
-  - The clock tree runs round the bank rows. In the base of route-8 to
-    route-11, 52 mm of the 160 mm of clock-net wire is length beyond each
-    net's bounding box: `clknet_3_4_0_clock_dp` joins two buffers 200 um
-    apart with 2,291 um of wire that goes round bank 2, since the 80 um gap
-    between banks 2 and 3 is full. The capture clock of the datapath's hold
-    paths arrives up to 1.3 ns after the launch clock there, which the hold
-    repair pays for in delay cells. Signal nets from below the bank row to
-    the pins on its top edge detour the same way when they are routed again.
-    A wider gap between banks 2 and 3, or the bank row's logic on the
-    channel's side, are the next steps; neither has been tried.
-  - With both corners in one session, as in the ECO's own check, the timer
-    gives the divided converter clock the slow corner's latency up to its
-    divider at the fast corner too, so the check reads a few hold misses on
-    `u_afe_if` registers (-0.020 ns in route-9's first round) that sign-off,
-    one corner at a time, does not see. The ECO repairs them anyway.
-  - Each ECO round reads the parasitics of its starting database again
-    before repairing shift-mode and capture-mode hold, after the
-    functional-mode repair has changed nets, so those two repairs see stale
-    parasitics on the changed nets (round 2 of route-11 warned of 438 pins
-    no longer on the net that the file names, STA-1651). The round's own
-    check and sign-off extract afresh, and both passed.
-  - The fill outside the converter's outline keeps no distance from it, so
-    the converter's own metal near its edge must be checked against the fill
-    at the merge.
+  - Route-11's run records count the hold buffers from the resizer's own
+    message (187 and 16); the ECO's cell count now shows that round 1 added
+    378 delay cells on the same base.
+  - The analog pads' diodes join each analog pin to `iovdd`, so a live
+    `avdd` with `iovdd` down feeds the I/O ring; the integration notes ask
+    the board to bring `iovdd` up no later than `avdd`. The terminals reach
+    the converter with no series resistance, so the converter must bring its
+    own secondary protection.
   - The `duplicates` tool lists three small repeated blocks that are left as
     they are: the reading of flow/pads.tsv in pad_ring.tcl and
     check_floorplan.tcl, the constraint and parasitics set-up shared by
     handoff_timing.tcl and capture_timing.tcl, and the grouping of loads by
     position in the ECO's clock split and its pad-input split (the clock
-    split keeps the column grouping that its trees were built with).
+    split keeps the column grouping that its trees were built with). Since
+    release 1.0 it also lists the two driver walks in the idle-power unit
+    breakdown (scripts/idle_power.tcl, one spreads a unit from named cells,
+    the other takes it from an assigned driver) and the two ring gates'
+    instances and read flags in `wola_core`, left as they are.
 
 ## Using the repository
 
@@ -203,7 +260,8 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make results RUN=... COMMIT=...` | doc/results.rst from a whole sign-off's output |
 | `make pad-table` | doc/pads.rst from flow/pads.tsv, the one pad list that the ring and the floorplan check read |
 | `make ci-place check-floorplan early` | the flow's constraint and supply checks, the floorplan, pad-order and scan check, and `signoff --early` |
-| `make xcheck scan-shift idle-power ir-limits capture-timing analog-spef` | the project's own checks on the final netlist and sign-off's extraction |
+| `make xcheck scan-shift idle-power ir-limits capture-timing analog-spef` | the project's own checks on the final netlist and sign-off's extraction; idle-power also splits each window's power by clock branch and by unit |
+| `make bank-row-image` | the placed lower bank row with the channel above it |
 
 | folder | contents |
 |---|---|
