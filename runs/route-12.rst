@@ -93,5 +93,32 @@ repair buffers that the legalizer put just below bank 3 (``place13542`` and
 the multiplicand's net runs out of the channel, round the bank and back:
 5.5 ns in four buffers before the partial products.
 
-Not run on route-12: the rest of the ECO at the time of this record, sign-off
-and the project's checks.
+ECO round 2 and the kept result
+-------------------------------
+
+Round 2 repaired what round 1 left, and the flow kept it::
+
+                                  route-11 round 2     route-12 round 2
+   round check, setup             +0.089 (TNS 0)       +0.080 (TNS 0)
+   round check, hold              +0.029               +0.103
+   slew, capacitance              0, 0                 3, 0
+
+Both round checks loaded both corners in one session (the scripts before
+ca8c195), so their hold figures carry the divided clock's error. Cells that
+the two rounds together added to the routed base, by master, counted from
+the databases (route-11 from its rebuild)::
+
+                                  route-11   route-12
+   sg13g2_dlygate4sd3_1 (hold)    394        126
+   sg13g2_buf_4                   101        137
+   sg13g2_buf_2, _8, _16, _1      10         9
+   sg13g2_antennanp               25         51
+   cells resized                  13         16
+
+Clock wire of the kept result, with both rounds' buffers: 123,842 um routed,
+16,443 um beyond the pin boxes (13.3%), against 160,300 and 52,586 um
+(32.8%) in route-11's kept result.
+
+Not run on route-12: sign-off, the project's checks on the final netlist
+with sign-off's extraction, and the seal and fill beyond the flow's own GDS
+at the time of this record.

@@ -31,9 +31,11 @@ those figures from its own checkout (see Release 1.0 below).
 towards release 1.1 (see Release 1.1 below) has changed the RTL, the
 floorplan, the clock tree, the fill and the ECO since 102ca41. No `make
 signoff` has run on it. Its only layout run so far, route-12 (commit 9a6f367,
-stopped before sign-off), meets the idle-power goal by a wide margin before
-the ECO but misses setup by 1.9 ns after the ECO's first round, so the head
-of the branch is work in progress, not a release.
+with the ECO scripts before ca8c195), went through the ECO's two rounds: the
+round check of the kept round meets setup (+0.080 ns) and hold, with three
+slew violations left, and idle power is well inside the goal before the ECO.
+Sign-off has not run on it, so the head of the branch is work in progress,
+not a release.
 
 `signoff run signoff/wola_chip.toml --release` on route-11's database ends
 **SIGNOFF FAIL**, on the same parasitics row alone, since the release bars
@@ -132,15 +134,23 @@ what it has shown so far:
 | the ECO's shift and capture repairs on fresh estimates of changed nets; generated clocks repaired one corner a session; cells counted by master | ca8c195 | 1,001 and 438 STA-1651 warnings in rounds 1 and 2; round 2 check fast hold +0.029 ns with both corners loaded | on route-11's base: 0 warnings; round 2 setup +0.088 ns, fast hold +0.099 ns one corner a session; round 1 added 370 delay cells (route-11's log said 187 hold buffers and added 378) |
 
 Slacks by mode and corner before the change are route-11's (doc/results.rst);
-after the change there are none yet from sign-off. Route-12's ECO round 1
-read setup -1.927 ns (TNS -69.06) at the slow corner and hold +0.076 ns, with
-24 slew and 3 capacitance violations: the ECO used the scripts before
-ca8c195, and the worst paths run in complex multiplier 0 through placement
-repair buffers that the legalizer put just below bank 3, so that the
-multiplicand's net runs round the bank (runs/route-12.rst). Route-11's base
-was -0.26 ns before its ECO and route-12's -0.76 ns. That is the next work,
-with the remaining clock detours (the TDM leaf to the north-east corner, the
-pad branch's first nets, and the Steiner length of leaf nets, which alone is
+after the change there are none yet from sign-off, only the ECO's round
+checks, which in route-12 still loaded both corners in one session:
+
+| ECO round check, slow setup / hold | route-11 | route-12 |
+|---|---|---|
+| base, before the ECO (flow's report) | -0.26 ns | -0.76 ns |
+| round 1 | -0.190 / +0.028 ns | -1.927 / +0.076 ns (24 slew, 3 capacitance) |
+| round 2, kept | +0.089 / +0.029 ns | +0.080 / +0.103 ns (3 slew) |
+| cells the ECO added | 394 delay cells, 111 buffers, 25 antenna diodes | 126 delay cells, 146 buffers, 51 antenna diodes |
+
+Setup is worse before the ECO: the worst paths run in complex multiplier 0
+through placement repair buffers that the legalizer put just below bank 3,
+so that the multiplicand's net runs round the bank (runs/route-12.rst).
+Hold repair falls from 394 delay cells to 126 with the detours gone. The
+next work is sign-off on the branch, the buffers below the bank row, and the
+remaining clock detours (the TDM leaf to the north-east corner, the pad
+branch's first nets, and the Steiner length of leaf nets, which alone is
 8.4% of clock wire in route-12).
 
 ## What is closed and what is open
@@ -182,9 +192,10 @@ Open:
 
 - Release 1.1 is not built: its own `make signoff`, `signoff run --release`,
   `make handoff handoff-check`, and the records of that run have not run.
-  Route-12 misses setup by 1.9 ns after the ECO's first round (Release 1.1
-  above), so the equivalence, gate simulation, crossings and timing checks
-  of the new RTL and floorplan have not been seen to pass.
+  Route-12's ECO round check met setup and hold with three slew violations
+  left, but sign-off has not run on it, so the equivalence, gate simulation,
+  crossings, timing, drc and LVS checks of the new RTL and floorplan have
+  not been seen to pass.
 - The clock wire goal of release 1.1 (at most 10% beyond the nets' boxes) is
   not met: 13.3% in route-12's base, against 32.8% before. One further
   attempt, splitting the TDM bit clock at the bank row as well, removed its
