@@ -119,6 +119,30 @@ Clock wire of the kept result, with both rounds' buffers: 123,842 um routed,
 16,443 um beyond the pin boxes (13.3%), against 160,300 and 52,586 um
 (32.8%) in route-11's kept result.
 
-Not run on route-12: sign-off, the project's checks on the final netlist
-with sign-off's extraction, and the seal and fill beyond the flow's own GDS
-at the time of this record.
+Sign-off's timing group
+-----------------------
+
+``make sealed-gds`` then finished (with the fill scripts of 9a6f367, before
+the band round the converter), and ``signoff run signoff/wola_chip.toml
+--only parasitics,slack,clocks,electrical -j 8`` ran on it: slack passes (39
+of 39 items), clocks pass (19 of 19), parasitics is open on its 'tool:' row
+alone, and electrical fails on the three slew pins that the ECO left
+(``eco_slew_516449/A`` and the antenna diode beside it, 3.124 ns against
+2.507 ns at the slow corner, in func and shift). Sign-off's worst slacks, ns::
+
+   mode   corner   route-11 setup / hold   route-12 setup / hold
+   func   slow     +0.089 / +0.275         +0.080 / +0.233
+   func   typ      +3.179 / +0.183         +3.364 / +0.148
+   func   fast     +4.976 / +0.062         +5.231 / +0.106
+   shift  slow     +4.682 / +0.275         +4.349 / +0.233
+   shift  typ      +8.377 / +0.183         +8.184 / +0.148
+   shift  fast     +10.365 / +0.062        +10.240 / +0.106
+
+``make capture-timing`` on the same extraction: setup 4.316 ns and hold
+0.200 ns at the slow corner, setup 10.079 ns and hold 0.055 ns at the fast
+corner (route-11: 4.652 / 0.260 and 9.989 / 0.015). The capture and shift
+setup slacks fall by 0.1 to 0.3 ns, with room to spare; func setup at the
+slow corner is 9 ps lower and still met.
+
+Not run on route-12: the rest of sign-off (function, equivalence, layout,
+drc, lvs, power, ir and the others) and the project's other checks.

@@ -133,9 +133,26 @@ what it has shown so far:
 | a band round the converter's outline free of fill; the analog pads' protection in the integration notes | 3ce55f1 | fill up to the outline | no fill within 1.0 um (Metal1 to Metal5), 4.9 um (TopMetal), 1.5 um (Activ) and 1.1 um (GatPoly); checked on a copy of route-11's layout only |
 | the ECO's shift and capture repairs on fresh estimates of changed nets; generated clocks repaired one corner a session; cells counted by master | ca8c195 | 1,001 and 438 STA-1651 warnings in rounds 1 and 2; round 2 check fast hold +0.029 ns with both corners loaded | on route-11's base: 0 warnings; round 2 setup +0.088 ns, fast hold +0.099 ns one corner a session; round 1 added 370 delay cells (route-11's log said 187 hold buffers and added 378) |
 
-Slacks by mode and corner before the change are route-11's (doc/results.rst);
-after the change there are none yet from sign-off, only the ECO's round
-checks, which in route-12 still loaded both corners in one session:
+Sign-off's timing group (`--only parasitics,slack,clocks,electrical`) ran on
+route-12's sealed layout; the rest of sign-off did not. Slack passes (39 of
+39) and clocks pass (19 of 19); electrical fails on three slew pins that the
+ECO left (3.124 ns against 2.507 ns at the slow corner); parasitics is open
+on its 'tool:' row. Worst slacks by mode and corner, ns:
+
+| mode, corner | route-11 setup / hold | route-12 setup / hold |
+|---|---|---|
+| func, slow | +0.089 / +0.275 | +0.080 / +0.233 |
+| func, typical | +3.179 / +0.183 | +3.364 / +0.148 |
+| func, fast | +4.976 / +0.062 | +5.231 / +0.106 |
+| shift, slow | +4.682 / +0.275 | +4.349 / +0.233 |
+| shift, fast | +10.365 / +0.062 | +10.240 / +0.106 |
+| capture, slow (`make capture-timing`) | +4.652 / +0.260 | +4.316 / +0.200 |
+| capture, fast (`make capture-timing`) | +9.989 / +0.015 | +10.079 / +0.055 |
+
+Func setup at the slow corner stays met but 9 ps lower, after an ECO that
+had more to repair; the fast-corner hold slacks, thin in release 1.0, rise.
+The ECO's round checks, which in route-12 still loaded both corners in one
+session:
 
 | ECO round check, slow setup / hold | route-11 | route-12 |
 |---|---|---|
@@ -192,10 +209,10 @@ Open:
 
 - Release 1.1 is not built: its own `make signoff`, `signoff run --release`,
   `make handoff handoff-check`, and the records of that run have not run.
-  Route-12's ECO round check met setup and hold with three slew violations
-  left, but sign-off has not run on it, so the equivalence, gate simulation,
-  crossings, timing, drc and LVS checks of the new RTL and floorplan have
-  not been seen to pass.
+  On route-12, sign-off's timing group passes slack and clocks but fails
+  electrical on three slew pins that the ECO left; the rest of sign-off has
+  not run on it, so the equivalence, gate simulation, crossings, drc and LVS
+  checks of the new RTL and floorplan have not been seen to pass.
 - The clock wire goal of release 1.1 (at most 10% beyond the nets' boxes) is
   not met: 13.3% in route-12's base, against 32.8% before. One further
   attempt, splitting the TDM bit clock at the bank row as well, removed its
