@@ -138,6 +138,19 @@ alone, and electrical fails on the three slew pins that the ECO left
    shift  typ      +8.377 / +0.183         +8.184 / +0.148
    shift  fast     +10.365 / +0.062        +10.240 / +0.106
 
+``make idle-power`` on the ECO's netlist and sign-off's typical extraction::
+
+   window: full, 31.717 mW in standard cells (sequential 11.067, combinational 6.576, clock 14.074)
+   window: idle, 1.487 mW in standard cells (sequential 0.168, combinational 0.016, clock 1.303)
+   branch: free, tree full 0.912 idle 0.715 mW, registers full 0.242 idle 0.125 mW
+   branch: pad, tree full 0.433 idle 0.433 mW, registers full 0.025 idle 0.025 mW
+   ratio: idle 1.487 mW over full load 31.717 mW is 4.7%, limit 15%
+
+Against route-11 (runs/idle-power-route-11.rst), idle standard-cell power
+falls from 5.586 to 1.487 mW and full load from 37.383 to 31.717 mW; the
+clock trees take 1.303 mW idle (3.990) and 14.074 mW at full load (18.243).
+The kept layout has 45,217 placed cells (45,911).
+
 ``make capture-timing`` on the same extraction: setup 4.316 ns and hold
 0.200 ns at the slow corner, setup 10.079 ns and hold 0.055 ns at the fast
 corner (route-11: 4.652 / 0.260 and 9.989 / 0.015). The capture and shift

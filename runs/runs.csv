@@ -15,5 +15,5 @@ route-11,whole make signoff in one piece from a clean clone: base; ECO rounds 1 
 grt-1,global route (gap 160 um blocked),not read,not read,not read,0,not run,not read,9a6f367's gap alone on 102ca41's RTL; clock guides 29.1% beyond their boxes
 grt-2,global route (gap blocked; twiddle and gain under bank 2),not read,not read,not read,21 (incremental route stopped),not run,not read,stopped: overflow at the bank row's ends
 grt-3,global route (gap blocked; clock split; RTL of 531f7c9),-0.74 (global route),-8.65,not read,17 (first pass),not run,not read,clock guides 16.0% beyond their boxes
-route-12,ECO rounds 1 and 2 (scripts before ca8c195; round 2 kept); not sealed or signed off,-0.76 (base; flow); -1.927 (ECO round 1 check); +0.080 (ECO round 2 check),-10.30; -69.06; 0,+0.103 (ECO round 2 check; both corners loaded),0,router 0 (base),1685297 um2 design area (54%; base),9a6f367; clock wire 13.3% beyond boxes; idle 4.7% before the ECO (flow's parasitics)
+route-12,ECO rounds 1 and 2 (scripts before ca8c195; round 2 kept); sealed; sign-off's timing group only,-0.76 (base; flow); -1.927 (ECO round 1 check); +0.080 (ECO round 2 check),-10.30; -69.06; 0,+0.103 (ECO round 2 check; both corners loaded),0,router 0 (base),1685297 um2 design area (54%; base),9a6f367; sign-off timing group: setup +0.080 hold +0.106 (slack passes; electrical fails on 3 slew pins); clock wire 13.3% beyond boxes; idle 4.7% (sign-off's extraction); 45217 placed cells
 grt-4,global route from route-12's placement (TDM bit clock split too),not read,not read,not read,5 (first pass),not run,not read,not kept: clock guides 13.4% beyond their boxes

@@ -33,7 +33,7 @@ floorplan, the clock tree, the fill and the ECO since 102ca41. No `make
 signoff` has run on it. Its only layout run so far, route-12 (commit 9a6f367,
 with the ECO scripts before ca8c195), went through the ECO's two rounds: the
 round check of the kept round meets setup (+0.080 ns) and hold, with three
-slew violations left, and idle power is well inside the goal before the ECO.
+slew violations left, and idle power is 4.7% of full load.
 Sign-off has not run on it, so the head of the branch is work in progress,
 not a release.
 
@@ -75,7 +75,7 @@ finding or a failing test.
 | static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.64% (7.73 mV), VSS 0.51% (6.17 mV) | route-11 sign-off, ee451b1 |
 | current per grid segment | technology LEF's DC limits | pass (worst: a Metal1 VSS rail at 45.8% of its limit) | route-11 (`make ir-limits`), ee451b1 |
 | full-load power (sign-off workload, typical) | recorded | 143.7 mW in all, of which 98.1 mW in the pads, 18.0 mW clock, 8.8 mW in the SRAMs and 1.2 mW leakage (sign-off's figures) | route-11 sign-off, ee451b1 |
-| idle power | at most 15% of full load (release 1.1 goal: 12%, with full load at most 37.38 mW) | 14.9% (5.586 of 37.383 mW of standard-cell power); route-12's routed base before the ECO, with the flow's own parasitics: 4.7% (1.490 of 31.745 mW), an estimate | route-11 (`make idle-power`), ee451b1; route-12, 9a6f367 |
+| idle power | at most 15% of full load (release 1.1 goal: 12%, with full load at most 37.38 mW) | 14.9% (5.586 of 37.383 mW of standard-cell power); route-12: 4.7% (1.487 of 31.717 mW), not yet from a whole sign-off | route-11 (`make idle-power`), ee451b1; route-12 (`make idle-power` on sign-off's extraction), 9a6f367 |
 | clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 32.8% (52,579 of 160,288 um) in route-11's base; 13.3% (16,516 of 123,741 um) in route-12's base | flow's final report (clock_wire.rpt), rebuilt 102ca41 and 9a6f367 |
 | scan shift, four chains | pass | pass: 880, 880, 881 and 880 flops at 50 ns | route-11 (`make scan-shift`), ee451b1 |
 | four-state reset check | no unknown control output | passes on the RTL and the routed netlist | route-11 (`make xcheck`), ee451b1 |
@@ -127,7 +127,7 @@ what it has shown so far:
 | change | commits | before (release 1.0, route-11) | after, so far |
 |---|---|---|---|
 | idle power broken down by clock branch and unit in `make idle-power` | 0e29b55 | ungated branch 4.90 of 5.59 mW idle; pad branch 0.50 mW; trunk 0.11 mW | route-12's base: ungated branch 0.84 mW, pad branch 0.46 mW, trunk 0.11 mW |
-| clock gates for the history and overlap-add SRAMs, `afe_if`, the host bridge's status and the host memory port | 0927019, 531f7c9 | idle 5.586 / full 37.383 mW, 14.9% | route-12's base, flow's parasitics, before the ECO: 1.490 / 31.745 mW, 4.7% (estimate) |
+| clock gates for the history and overlap-add SRAMs, `afe_if`, the host bridge's status and the host memory port | 0927019, 531f7c9 | idle 5.586 / full 37.383 mW, 14.9%; clock trees 3.990 mW idle, 18.243 mW full; 45,911 placed cells | route-12 after the ECO, with sign-off's extraction (`make idle-power`): idle 1.487 / full 31.717 mW, 4.7%; clock trees 1.303 mW idle, 14.074 mW full; 45,217 placed cells |
 | the gap between banks 2 and 3 at 160 um and blocked, a blocked channel between the twiddle and gain SRAMs, each clock branch split at the bank row | 9a6f367 | clock wire beyond the pin boxes 32.8% (160.3 mm routed) | 13.3% (123.7 mm); goal 10% not met |
 | routed clock wire against each net's box in the flow's final report | 142609d | no report | clock_wire.rpt and the summary lines in each final report |
 | a band round the converter's outline free of fill; the analog pads' protection in the integration notes | 3ce55f1 | fill up to the outline | no fill within 1.0 um (Metal1 to Metal5), 4.9 um (TopMetal), 1.5 um (Activ) and 1.1 um (GatPoly); checked on a copy of route-11's layout only |
