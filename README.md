@@ -33,9 +33,9 @@ floorplan, the clock tree, the fill and the ECO since 102ca41. No `make
 signoff` has run on it. Its only layout run so far, route-12 (commit 9a6f367,
 with the ECO scripts before ca8c195), went through the ECO's two rounds: the
 round check of the kept round meets setup (+0.080 ns) and hold, with three
-slew violations left, and idle power is 4.7% of full load.
-Sign-off has not run on it, so the head of the branch is work in progress,
-not a release.
+slew violations left, and idle power is 4.7% of full load. Only sign-off's
+timing group has run on it (slack passes; electrical fails on those three
+slew pins), so the head of the branch is work in progress, not a release.
 
 `signoff run signoff/wola_chip.toml --release` on route-11's database ends
 **SIGNOFF FAIL**, on the same parasitics row alone, since the release bars
