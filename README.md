@@ -202,8 +202,8 @@ on the RTL; the kept channel through the lower bank row and the split clock
 trees; the clock wire report; the fill band round the converter and the
 analog pads' protection note; the ECO's fresh estimates and one-corner
 sessions for generated clocks. CI (`.ci/run`) passed on a clean clone of
-3ce55f1 with an empty HOME in 21 minutes; the commits after it change the
-ECO (which CI does not run), documents and records.
+3895b7a with an empty HOME in 16 minutes; the commit after it changes only
+this line.
 
 Open:
 
