@@ -201,6 +201,9 @@ Memories
      - 256
      - bits 15:0, Q3.12; program p band b at 0x4000 + 128p + b; bits 31:16 read 0
 
+Memories keep their contents through the chip reset and the core reset. Only
+the history and overlap-add rings are cleared after each reset.
+
 Memories are reached only while ``STATUS.running`` is 0. An access while it is
 1 is dropped, a read returns 0 and ``STATUS.host_error`` is set. A read frame
 always fetches one word beyond the last word clocked out, so a read that ends
@@ -227,6 +230,13 @@ Any other command byte makes the rest of the frame be ignored. A write word cut
 short by ``spi_cs_n`` rising is discarded. Consecutive words in a frame are 32
 SCLK cycles apart, so the core has 3.2 us for each at 10 MHz. The address wraps
 from 0xFFFF to 0x0000.
+
+A write word is written into its memory at the sixth rising edge of ``clk``
+after the SCLK rising edge that clocks in its bit 0, when that SCLK edge lies
+more than 1 ns from a rising edge of ``clk`` (nearer, the request synchronizer
+can take one edge more). A chip reset asserted before that ``clk`` edge
+discards the word and leaves the memory as it was. A chip reset asserted after
+it leaves the word written. A read frame never changes a memory.
 
 ``spi_cs_n`` must be high for at least 100 ns between frames, and must fall at
 least 50 ns before the first rising edge of SCLK. The first data bit of a read
@@ -329,6 +339,10 @@ Contention and ordering
      - the ring clear starts at once; that hop is abandoned and counted once in ``DROP_COUNT``: it starts no overlap-add step, or a running one stops in the clear's first cycle, so it writes nothing into the overlap-add ring after the clear has begun and every entry is zero when ``STATUS.clear_done`` is set; a hop pending at that moment is dropped and counted too, and the counts show once the clear is done
    * - core reset during a hop
      - the hop stops at once; registers and memories keep their contents; the rings are cleared after release
+   * - chip reset or core reset during a hop
+     - the working banks keep their words: a buffer that no step was writing when the reset was asserted holds exactly the words that it held; results in flight are discarded and are never written, also not when the datapath clock next runs (for a host access to twiddles or gains, or the next step); every buffer's block exponent and pending shift return to 0, so a program that reads a buffer before writing it takes its words at exponent 0
+   * - chip reset during a host memory write
+     - the word is written only if the reset is asserted after the sixth ``clk`` rising edge that follows the SCLK edge of its bit 0 (*SPI frames*); the rest of the memory is unchanged
    * - TDM enable cleared in mid-frame
      - ``tdm_dout`` goes to 0 within 3 ``tdm_bclk`` cycles; toggles are kept
    * - an SPI access in the first frame after a reset ends
