@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/wola_chip.toml
 BUILD := build
 
-.PHONY: all test cases model-test cmul-test afe-views pad-table results bench mutants mutant-proofs mutant-proof-drain early signoff clean
+.PHONY: all test cases model-test cmul-test afe-views pad-table results bench mutants mutant-proofs mutant-proof-drain mutant-proof-cmul-load mutant-proof-bank-read-hit mutant-proof-gain-write-through early signoff clean
 
 all: test
 
@@ -53,7 +53,52 @@ mutant-proof-drain:
 	cd $(PROOF_WORK) && sby -f drain_exponent.sby
 	grep -q "DONE (PASS" $(PROOF_WORK)/drain_exponent/logfile.txt
 
-test: model-test cmul-test mutant-proofs
+# a surviving mutant of the butterfly, the load of multiplier unit 0 stuck at 1, proved by
+# k-induction to change no output of the butterfly; stuck at 0 it does, and the same miter
+# must find that
+CMUL_LOAD_WORK = $(BUILD)/mutant_proofs/cmul_load
+mutant-proof-cmul-load:
+	mkdir -p $(CMUL_LOAD_WORK)
+	$(PYTHON) tests/mutant_proofs/cmul_load.py rtl/butterfly.sv rtl/cmul.sv 1 $(CMUL_LOAD_WORK)/gold.sv $(CMUL_LOAD_WORK)/mutated.sv
+	$(PYTHON) tests/mutant_proofs/cmul_load.py rtl/butterfly.sv rtl/cmul.sv 0 $(CMUL_LOAD_WORK)/gold.sv $(CMUL_LOAD_WORK)/mutated_bad.sv
+	cp tests/mutant_proofs/cmul_load_miter.sv tests/mutant_proofs/cmul_load.sby $(CMUL_LOAD_WORK)/
+	cd $(CMUL_LOAD_WORK) && sby -f cmul_load.sby proof
+	grep -q "DONE (PASS" $(CMUL_LOAD_WORK)/cmul_load_proof/logfile.txt
+	cd $(CMUL_LOAD_WORK) && (sby -f cmul_load.sby bad > /dev/null || true)
+	grep -q "DONE (FAIL" $(CMUL_LOAD_WORK)/cmul_load_bad/logfile.txt
+
+# a surviving mutant of bank port 2, the rotation match of its read hit stuck at 1, proved
+# to change no bank read data that the butterfly or the MAC loads (abc pdr); stuck at 0 it
+# does, and the same miter must find that
+BANK_READ_WORK = $(BUILD)/mutant_proofs/bank_read_hit
+BANK_READ_SOURCES = rtl/sequencer.sv rtl/agu.sv rtl/butterfly.sv rtl/cmul.sv rtl/booth_sum.sv rtl/mac.sv rtl/bank_port.sv
+mutant-proof-bank-read-hit:
+	mkdir -p $(BANK_READ_WORK)
+	$(PYTHON) tests/mutant_proofs/bank_read_hit.py 1 $(BANK_READ_SOURCES) $(BANK_READ_WORK)/units.sv $(BANK_READ_WORK)/gold.sv $(BANK_READ_WORK)/mutated.sv
+	$(PYTHON) tests/mutant_proofs/bank_read_hit.py 0 $(BANK_READ_SOURCES) $(BANK_READ_WORK)/units.sv $(BANK_READ_WORK)/gold.sv $(BANK_READ_WORK)/mutated_bad.sv
+	cp tests/mutant_proofs/bank_read_hit_miter.sv tests/mutant_proofs/bank_read_hit.sby $(BANK_READ_WORK)/
+	cd $(BANK_READ_WORK) && sby -f bank_read_hit.sby proof
+	grep -q "DONE (PASS" $(BANK_READ_WORK)/bank_read_hit_proof/logfile.txt
+	cd $(BANK_READ_WORK) && (sby -f bank_read_hit.sby bad > /dev/null || true)
+	grep -q "DONE (FAIL" $(BANK_READ_WORK)/bank_read_hit_bad/logfile.txt
+
+# a surviving mutant of the gain memory wrapper, A_REN high through host writes, proved to
+# change no gain read data that the MAC or the host bridge takes (abc pdr); with A_REN
+# held low it does, and the same miter must find that
+GAIN_WRITE_WORK = $(BUILD)/mutant_proofs/gain_write_through
+GAIN_WRITE_SOURCES = rtl/sequencer.sv rtl/agu.sv rtl/mac.sv rtl/host_bridge.sv rtl/mem_port.sv rtl/sync_2ff.sv \
+  rtl/clock_gate.sv rtl/sram_1p_256x16.sv
+mutant-proof-gain-write-through:
+	mkdir -p $(GAIN_WRITE_WORK)
+	$(PYTHON) tests/mutant_proofs/gain_write_through.py 0 $(GAIN_WRITE_SOURCES) $(GAIN_WRITE_WORK)/units.sv $(GAIN_WRITE_WORK)/gold.sv $(GAIN_WRITE_WORK)/mutated.sv
+	$(PYTHON) tests/mutant_proofs/gain_write_through.py 1 $(GAIN_WRITE_SOURCES) $(GAIN_WRITE_WORK)/units.sv $(GAIN_WRITE_WORK)/gold.sv $(GAIN_WRITE_WORK)/mutated_bad.sv
+	cp tests/mutant_proofs/gain_write_through_miter.sv tests/mutant_proofs/gain_write_through.sby $(GAIN_WRITE_WORK)/
+	cd $(GAIN_WRITE_WORK) && sby -f gain_write_through.sby proof
+	grep -q "DONE (PASS" $(GAIN_WRITE_WORK)/gain_write_through_proof/logfile.txt
+	cd $(GAIN_WRITE_WORK) && (sby -f gain_write_through.sby bad > /dev/null || true)
+	grep -q "DONE (FAIL" $(GAIN_WRITE_WORK)/gain_write_through_bad/logfile.txt
+
+test: model-test cmul-test mutant-proofs mutant-proof-cmul-load mutant-proof-bank-read-hit mutant-proof-gain-write-through
 	$(PYTHON) tests/analog_spef_test.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
