@@ -55,7 +55,9 @@
       "tb/wola_tb_pkg.sv",
       "tb/wola_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -70,7 +72,8 @@
       "+test=resets",
       "+test=minreset",
       "+test=sweep",
-      "+test=rerun"
+      "+test=rerun",
+      "+test=midreset"
     ]
   },
   "spec": "doc/spec.rst",

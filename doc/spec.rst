@@ -653,6 +653,14 @@ rest of a frame that the chip reset cut is ignored, and only a later falling
 are forced inactive and the synchronizers are bypassed, so every reset pin
 follows ``rst_n`` alone.
 
+The core reset is set and cleared by SPI write frames, and the host port
+serves one frame at a time, so a core reset never meets a host memory access.
+Nor does it meet a clear started by ``CTRL.run``, which ends (512 cycles,
+4.44 us) before the next frame can. While the core reset is asserted,
+``STATUS.running`` and ``STATUS.busy`` read 0 and the host memories can be
+reached. The 4 ``clk`` cycles of the frame reset after a chip reset count from
+the rising edge of ``rst_n``.
+
 While a reset is asserted the port behind it accepts nothing. SPI frames are
 ignored during the chip reset and until ``spi_cs_n`` has been high after it;
 ``spi_miso`` is 0. The TDM port sends zeros and captures nothing. The converter

@@ -2014,6 +2014,8 @@ module wola_tb;
     halt("rerun");
   endtask
 
+  `include "reset_cases.svh"
+
   task automatic dispatch();
     case (test_name)
       "workload": run_workload();
@@ -2026,6 +2028,7 @@ module wola_tb;
       "minreset": run_minreset();
       "sweep": run_sweep();
       "rerun": run_rerun();
+      "midreset": run_midreset();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   endtask
