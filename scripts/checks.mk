@@ -36,3 +36,8 @@ handoff-check:
 	done; \
 	if [ $$status = 0 ]; then echo "HANDOFF CHECK PASSED"; else echo "HANDOFF CHECK FAILED"; fi; \
 	exit $$status
+
+# bench on scratch copies, each with one edit of tests/scratch_edits.tsv (SCRATCH_ARGS="-j 2 NAME")
+.PHONY: scratch-runs
+scratch-runs:
+	$(or $(PYTHON),python3) scripts/scratch_runs.py --work $(or $(BUILD),build)/scratch $(SCRATCH_ARGS)
