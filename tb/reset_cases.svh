@@ -2,7 +2,7 @@
 
   localparam logic [31:0] MIDRESET_IRQ_EN = 32'h00000A00;
 
-  // flat index of a host memory word away from the ends of what midreset_load writes
+  // flat index of a host memory word away from the ends of what load_memories writes
   function automatic int midreset_word(input int memory, input int point);
     case (memory)
       0: return 2 + point % 8;
@@ -11,38 +11,6 @@
       default: return 1280 + 2 + 7 * point;
     endcase
   endfunction
-
-  // program 0 alone is selected and the passes fetch twiddles j * k for j < 64 and k = 1 to 3 only,
-  // so the load skips the other twiddles and program 1 to keep the run short
-  task automatic midreset_load();
-    int i = 0;
-    int count;
-    mark_needed(int'(case_expect[4]) % 512);
-    for (int k = 1024; k < 1280; k++)
-      needed[k] = 1'b0;
-    for (int j = 0; j < 64; j++)
-      for (int k = 1; k <= 3; k++)
-        needed[1024 + j * k] = 1'b1;
-    for (int k = 1280 + 128; k < 1536; k++)
-      needed[k] = 1'b0;
-    while (i < MEM_WORDS) begin
-      if (!must_write(i)) begin
-        i++;
-        continue;
-      end
-      count = 0;
-      while (i + count < mem_end(i) && count < 256 && must_write(i + count)) begin
-        burst[count] = case_mem[i + count];
-        count++;
-      end
-      spi_write(mem_addr(i), count);
-      for (int k = 0; k < count; k++) begin
-        shadow_mem[i + k] = case_mem[i + k] & mem_mask(i + k);
-        shadow_ok[i + k] = 1'b1;
-      end
-      i += count;
-    end
-  endtask
 
   // one word of each memory; the first of these frames is the first one allowed after a reset
   task automatic midreset_memories(input int salt, input string what);
@@ -219,7 +187,7 @@
     watchdog_ns = 10.0e6;
     first_reset();
     read_case("workload");
-    midreset_load();
+    load_memories();
 
     // chip reset in a memory read burst: spi_miso 0 from the next bit, memory unchanged
     index = 512 + 200;
@@ -241,7 +209,7 @@
     // chip reset in a host write, then the words that landed are put back for the hops
     midreset_write_sweep();
     midreset_registers(32'h0, 32'h0, 32'h0, '1, "chip resets in a write");
-    midreset_load();
+    load_memories();
     midreset_restart("chip resets in a write");
 
     // chip reset in an inverse pass

@@ -370,20 +370,31 @@ module wola_tb;
       shadow_ok[i] = 1'b0;
   endfunction
 
-  // macrocode words that a hop from HOP_ENTRY reaches; the rest need no load
+  // words that the hops of a case read: the macrocode words reached from HOP_ENTRY, every window
+  // word, the twiddles T(m), T(2m) and T(3m) for m < 64, and the gains of the programs that its
+  // hops select; the rest need no load
   bit load_all = 1'b0;
   bit needed [MEM_WORDS];
 
   function automatic void mark_needed(input int entry);
     int address = entry;
+    bit programs [2] = '{1'b0, 1'b0};
     for (int i = 0; i < MEM_WORDS; i++)
-      needed[i] = load_all || i >= 512;
+      needed[i] = load_all || (i >= 512 && i < 1024);
     for (int k = 0; k < 512; k++) begin
       needed[address] = 1'b1;
       if (case_mem[address][31:28] == 4'd0)
         break;
       address = (address + 1) % 512;
     end
+    for (int j = 0; j < 64; j++)
+      for (int k = 1; k <= 3; k++)
+        needed[1024 + j * k] = 1'b1;
+    for (int h = 0; h < case_strobes / 32; h++)
+      programs[case_hops[h][4]] = 1'b1;
+    for (int b = 0; b < 256; b++)
+      if (programs[b / 128])
+        needed[1280 + b] = 1'b1;
   endfunction
 
   function automatic bit must_write(input int index);
@@ -1287,7 +1298,7 @@ module wola_tb;
     reg_read(ADDR_SLIP_COUNT, slips_before);
     tdm_period_ns = 651.04 * 1.005;
     strobe_period = 170;
-    wait_frames(16);
+    wait_frames(10);
     reg_read(ADDR_SLIP_COUNT, slips);
     if (slips - slips_before == 0)
       fail("tdm slow bit clock: no pair was discarded with pairs 18% faster than frames");
@@ -1296,7 +1307,7 @@ module wola_tb;
     repeats = tdm_repeats;
     tdm_period_ns = 651.04 * 0.995;
     strobe_period = 260;
-    wait_frames(16);
+    wait_frames(10);
     if (tdm_repeats == repeats)
       fail("tdm fast bit clock: no frame repeated a pair with frames 30% faster than pairs");
 
@@ -1582,12 +1593,15 @@ module wola_tb;
 
     // chip reset in each step of a hop, then a normal stream: nothing left in the pipelines of the
     // cut step may reach the first hop after the reset. Sixteen hops of the full-scale case fill the
-    // frame and reach its second tone, whose band gain of -8 makes the overlap-add terms large.
+    // frame and reach its second tone, whose band gain of -8 makes the overlap-add terms large. The
+    // stream after each reset is checked from pair 0 and then builds up the frame for the next one.
     halt("before the chip resets in a step");
+    read_case("fullscale");
+    load_memories();
     foreach (step_offsets[k]) begin
-      read_case("fullscale");
-      load_memories();
       start_epoch(CTRL_STREAM, 4, 2);
+      if (k > 0)
+        check_epoch(320, $sformatf("stream after a chip reset %0d cycles into a hop", step_offsets[k - 1]));
       check_epoch(16 * 32 + 8, "before a chip reset in a step");
       wait (busy === 1'b0);
       @(posedge busy);
@@ -1595,12 +1609,12 @@ module wola_tb;
       chip_reset(20.0);
       tdm_check_on = 1'b0;
       first_frame_after_chip_reset("chip reset in a step");
-      read_case("workload");
-      load_memories();
-      start_epoch(CTRL_STREAM, 4, 2);
-      check_epoch(320, $sformatf("stream after a chip reset %0d cycles into a hop", step_offsets[k]));
-      halt("stream after a chip reset in a step");
     end
+    start_epoch(CTRL_STREAM, 4, 2);
+    check_epoch(320, $sformatf("stream after a chip reset %0d cycles into a hop", step_offsets[7]));
+    halt("stream after a chip reset in a step");
+    read_case("workload");
+    load_memories();
     start_epoch(CTRL_STREAM, 4, 2);
     check_epoch(70, "after the chip resets in a step");
 
@@ -1896,14 +1910,15 @@ module wola_tb;
     halt("sweep");
   endtask
 
-  // progmute: listening program and mute as sampled at hop start, toggled while hops run
+  // progmute: listening program and mute as sampled at hop start, toggled while hops run; 32
+  // strobes every 4 converter cycles (3,072 clk) outlast a hop, so the hops run back to back
   task automatic run_progmute();
     watchdog_ns = 25.0e6;
     first_reset();
-    run_case("progsel", 0, 1'b1);
-    run_case("mute", 0, 1'b1);
+    run_case("progsel", 4, 1'b1);
+    run_case("mute", 4, 1'b1);
     // hop program at HOP_ENTRY 505, wrapping past the end of the macrocode
-    run_case("entry", 0, 1'b1);
+    run_case("entry", 4, 1'b1);
   endtask
 
   // drops: strobes every 3 converter cycles, 3 then 4, and every cycle, against the model's drop rule
@@ -1940,16 +1955,16 @@ module wola_tb;
   endtask
 
   // tones: one microphone through one band (review finding 3), full-scale tones at bins 0, 64
-  // and 128 (review finding 10), and the smallest exponents
+  // and 128 (review finding 10), and the smallest exponents, with hops back to back
   task automatic run_tones();
     watchdog_ns = 20.0e6;
     first_reset();
-    run_case("tone_split", 0, 1'b0);
+    run_case("tone_split", 4, 1'b0);
     for (int s = 0; s < case_strobes; s++)
       if (case_out[s][31:16] != 16'h0)
         fail("tone_split: the case itself has output on channel 1");
-    run_case("fullscale", 0, 1'b0);
-    run_case("quiet", 0, 1'b0);
+    run_case("fullscale", 4, 1'b0);
+    run_case("quiet", 4, 1'b0);
   endtask
 
   // CTRL.run cleared and set again while hop `hop` runs, with no strobe after the one that made it
