@@ -73,7 +73,8 @@
       "+test=minreset",
       "+test=sweep",
       "+test=rerun",
-      "+test=midreset"
+      "+test=midreset",
+      "+test=keep"
     ]
   },
   "spec": "doc/spec.rst",

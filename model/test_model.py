@@ -508,6 +508,81 @@ def bench_outcomes_are_robust():
           "the plain 24 clk stream was expected to fail somewhere")
 
 
+# a reset in a hop
+
+def cut_core(seed):
+    code = wm.default_code()
+    core = wm.Wola(code, wm.default_windows(), wm.twiddle_table(), wm.default_gains())
+    for pair in stream(96, seed):
+        core.strobe(pair)
+        h = core.due_hop()
+        if h and h < 3:
+            core.hop(h)
+    return core
+
+
+@test
+def reset_keeps_unwritten_buffers():
+    rng = random.Random(91)
+    reference = cut_core(17)
+    reference.hop(3)
+    for ended in range(6, 10):
+        core = cut_core(17)
+        core.buffers[2].points = random_points(rng, 14)
+        core.buffers[2].exponent = 3
+        core.buffers[2].pending = 1
+        kept = list(core.buffers[2].points)
+        core.cut(3, ended, wm.PASS)
+        check(core.buffers[1].points is None, f"cut after {ended} steps: buffer 1 is still known")
+        check(core.buffers[0].points == reference.buffers[0].points,
+              f"cut after {ended} steps: buffer 0 is not the forward transform")
+        check(core.buffers[2].points == kept, f"cut after {ended} steps: buffer 2 changed")
+        check(all(b.exponent == 0 and b.pending == 0 for b in core.buffers),
+              f"cut after {ended} steps: an exponent or pending shift is not 0")
+
+
+@test
+def reset_forgets_the_running_steps_buffer():
+    for ended, running, lost in ((0, wm.WINDOW, 0), (2, wm.PASS, 0), (5, wm.GAIN, 1), (9, wm.PASS, 1)):
+        core = cut_core(23)
+        core.cut(3, ended, running)
+        check(core.buffers[lost].points is None, f"cut after {ended} steps: buffer {lost} is still known")
+    core = cut_core(23)
+    core.cut(3, 10, wm.OLA)
+    check(core.buffers[0].points is not None and core.buffers[1].points is not None,
+          "a cut overlap-add step forgets a buffer")
+    for ended, running in ((6, wm.GAIN), (10, wm.PASS), (11, wm.OLA)):
+        try:
+            cut_core(23).cut(3, ended, running)
+        except wm.ModelError:
+            continue
+        raise AssertionError(f"a cut after {ended} steps naming function {running} was accepted")
+
+
+@test
+def clear_after_reset():
+    core = cut_core(29)
+    core.cut(3, 7, wm.PASS)
+    core.clear()
+    check(core.samples == 0 and core.hop_count == 0 and core.drop_count == 0 and core.exponent == 0,
+          "counters after the clear")
+    check(all(e == (0, 0) for e in core.history) and all(e == (0, 0) for e in core.ring), "rings after the clear")
+    points = core.buffers[0].points
+    core.hop_entry = 16
+    core.code[16:19] = [wm.encode(wm.GAIN, src=0, dst=1), wm.encode(wm.OLA, src=1), wm.encode(wm.END)]
+    out, core = wm.stream(core, stream(64, 31), [wm.Hop(), wm.Hop()])
+    check(core.buffers[0].points == points and core.buffers[1].exponent == 2,
+          "a program that reads buffer 0 first does not take it at exponent 0")
+    check(any(pair != (0, 0) for pair in core.ring), "nothing reached the overlap-add ring")
+    try:
+        core.buffers[3].forget()
+        core.code[16] = wm.encode(wm.GAIN, src=3, dst=1)
+        wm.stream(core, stream(32, 37), [wm.Hop()])
+    except wm.ModelError:
+        return
+    raise AssertionError("a forgotten buffer was read")
+
+
 # vectors
 
 @test

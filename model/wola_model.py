@@ -297,6 +297,57 @@ class Wola:
             raise ModelError(f"hop {h} reached END without the step that its outcome names")
         self.hop_count += 1
 
+    # reset in a hop, then the clear
+
+    def cut(self, h, ended, running, prog=0, mute=False):
+        """Stop hop h by a chip or core reset after `ended` steps, while the next step runs.
+
+        `running` is the function of that step and must match the program. Results in
+        flight are discarded, so a buffer that the running step writes is unknown, and
+        every other buffer keeps its points. Every exponent and pending shift returns
+        to 0. The clear that follows the reset is clear().
+        """
+        if h < 1 or h * HOP > self.samples:
+            raise ModelError(f"hop {h} is not due after {self.samples} samples")
+        pc = self.hop_entry
+        steps = 0
+        for _ in range(CODE_WORDS):
+            field = decode(self.code[pc])
+            pc = (pc + 1) % CODE_WORDS
+            function = field["function"]
+            if function == END:
+                raise ModelError(f"hop {h} ends after {steps} steps, none runs after {ended}")
+            if function not in (WINDOW, PASS, GAIN, OLA):
+                continue
+            if steps == ended:
+                if function != running:
+                    raise ModelError(f"step {ended} of hop {h} has function {function}, not {running}")
+                if function != OLA:
+                    self.buffers[field["dst"]].forget()
+                break
+            if function == WINDOW:
+                self.window_step(h, field["dst"])
+            elif function == PASS:
+                self.pass_step(field["dst"], field["pass"], field["inverse"])
+            elif function == GAIN:
+                self.gain_step(field["src"], field["dst"], prog, mute)
+            else:
+                self.ola_step(h, field["src"])
+            steps += 1
+        else:
+            raise ModelError(f"no END within {CODE_WORDS} words from {self.hop_entry}")
+        for buffer in self.buffers:
+            buffer.exponent = 0
+            buffer.pending = 0
+
+    def clear(self):
+        self.history = [(0, 0)] * RING
+        self.ring = [(0, 0)] * RING
+        self.samples = 0
+        self.hop_count = 0
+        self.drop_count = 0
+        self.exponent = 0
+
     def known(self, index):
         buffer = self.buffers[index]
         if buffer.points is None:
@@ -416,15 +467,21 @@ def run(mic, hops, code=None, windows=None, twiddles=None, gains=None, hop_entry
                 twiddles if twiddles is not None else twiddle_table(),
                 gains if gains is not None else default_gains(),
                 hop_entry)
-    due = len(mic) // HOP
+    return stream(core, mic, hops)
+
+
+def stream(core, mic, hops):
+    """Run sample pairs through a core, from its present state, as run does."""
+    due = (core.samples + len(mic)) // HOP - core.samples // HOP
     if len(hops) != due:
         raise ModelError(f"{len(hops)} hop entries for {due} due hops")
+    first = core.samples // HOP
     out = []
     for pair in mic:
         out.append(core.strobe(pair))
         h = core.due_hop()
         if h:
-            entry = hops[h - 1]
+            entry = hops[h - 1 - first]
             core.hop(h, entry.outcome, entry.prog, entry.mute)
     return out, core
 

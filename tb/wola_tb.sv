@@ -2030,6 +2030,7 @@ module wola_tb;
   endtask
 
   `include "reset_cases.svh"
+  `include "bank_cases.svh"
 
   task automatic dispatch();
     case (test_name)
@@ -2044,6 +2045,7 @@ module wola_tb;
       "sweep": run_sweep();
       "rerun": run_rerun();
       "midreset": run_midreset();
+      "keep": run_keep();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   endtask
