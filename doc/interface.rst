@@ -338,7 +338,7 @@ Contention and ordering
    * - ``CTRL.run`` set again while a hop still runs (after it was cleared)
      - the ring clear starts at once; that hop is abandoned and counted once in ``DROP_COUNT``: it starts no overlap-add step, or a running one stops in the clear's first cycle, so it writes nothing into the overlap-add ring after the clear has begun and every entry is zero when ``STATUS.clear_done`` is set; a hop pending at that moment is dropped and counted too, and the counts show once the clear is done
    * - core reset during a hop
-     - the hop stops at once; registers and memories keep their contents; the rings are cleared after release
+     - the hop stops at once and is counted neither as completed nor as dropped; registers and memories keep their contents; the rings are cleared after release
    * - chip reset or core reset during a hop
      - the working banks keep their words: a buffer that no step was writing when the reset was asserted holds exactly the words that it held; results in flight are discarded and are never written, also not when the datapath clock next runs (for a host access to twiddles or gains, or the next step); every buffer's block exponent and pending shift return to 0, so a program that reads a buffer before writing it takes its words at exponent 0
    * - chip reset during a host memory write
