@@ -151,3 +151,46 @@ Second review
        reports the worst path between registers of each pair of functional
        clocks; the post-route ECO repairs hold in that mode too.
      - ``make capture-timing`` (constraints/capture.sdc) on the routed chip
+
+Surviving mutants
+=================
+
+Sign-off's mutant draw on the bench of release 1.1 left seven mutants that no
+run caught. Each row gives what the mutated line does, what a user would see,
+and the case or proof that now answers it. Mutant numbers are those of
+sign-off's draw, which the RTL's text decides, so they stay the same while the
+RTL does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - mutant
+     - what a user would see
+     - covered by
+   * - 18: the host memory port's request register keeps its value through the
+       chip reset
+     - a host write whose memory cycle the chip reset cuts still lands
+     - ``test=midreset`` (chip reset swept by ``clk`` cycle across a write, the
+       word read back as the interface specification gives it)
+   * - 26 and 94: a butterfly pipeline stage (``valid_q[5]``, ``valid_q[3]``)
+       keeps its value through a reset
+     - a butterfly in flight is written into a kept buffer when the datapath
+       clock next runs
+     - ``test=keep`` (reset in the inverse passes, twiddle and gain words
+       rewritten, then a program that reads the kept buffer)
+   * - 99: bank port 0's write enable keeps its value through a reset
+     - a stray write into buffer 0 of bank 0 after the reset
+     - ``test=keep``
+   * - 21: the gain SRAM's read enable is high during writes
+     - none: the written word reaches the read register, but every user samples
+       it only after a read
+     - ``make mutant-proof-gain-write-through``
+   * - 106: bank port 2 reads for every point, not only its own
+     - none: the extra reads change only bank 2's read data in cycles that no
+       unit loads
+     - ``make mutant-proof-bank-read-hit``
+   * - 93: the load of a complex multiplier unit stuck at 1
+     - none for unit 0; unit 1, which sign-off's netlist mutates, is in the
+       README's open list
+     - ``make mutant-proof-cmul-load``
