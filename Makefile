@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/wola_chip.toml
 BUILD := build
 
-.PHONY: all test cases model-test cmul-test afe-views pad-table results bench mutants mutant-proofs mutant-proof-drain mutant-proof-cmul-load mutant-proof-bank-read-hit mutant-proof-gain-write-through early signoff clean
+.PHONY: all test cases model-test cmul-test afe-views pad-table results bench mutants mutant-proofs mutant-proof-drain mutant-proof-cmul-load mutant-proof-bank-read-hit mutant-proof-gain-write-through mutant-proof-access-reset-open mutant-proof-status-mem-req early signoff clean
 
 all: test
 
@@ -53,19 +53,23 @@ mutant-proof-drain:
 	cd $(PROOF_WORK) && sby -f drain_exponent.sby
 	grep -q "DONE (PASS" $(PROOF_WORK)/drain_exponent/logfile.txt
 
-# a surviving mutant of the butterfly, the load of multiplier unit 0 stuck at 1, proved by
-# k-induction to change no output of the butterfly; stuck at 0 it does, and the same miter
-# must find that
+# a surviving mutant of the butterfly, the load of a multiplier unit stuck at 1, proved by
+# k-induction to change no output of the butterfly, for unit 1 (the register that sign-off's
+# netlist mutates) and unit 0 (the one that its name gives); stuck at 0 it does, and the same
+# miter must find that
 CMUL_LOAD_WORK = $(BUILD)/mutant_proofs/cmul_load
 mutant-proof-cmul-load:
-	mkdir -p $(CMUL_LOAD_WORK)
-	$(PYTHON) tests/mutant_proofs/cmul_load.py rtl/butterfly.sv rtl/cmul.sv 1 $(CMUL_LOAD_WORK)/gold.sv $(CMUL_LOAD_WORK)/mutated.sv
-	$(PYTHON) tests/mutant_proofs/cmul_load.py rtl/butterfly.sv rtl/cmul.sv 0 $(CMUL_LOAD_WORK)/gold.sv $(CMUL_LOAD_WORK)/mutated_bad.sv
-	cp tests/mutant_proofs/cmul_load_miter.sv tests/mutant_proofs/cmul_load.sby $(CMUL_LOAD_WORK)/
-	cd $(CMUL_LOAD_WORK) && sby -f cmul_load.sby proof
-	grep -q "DONE (PASS" $(CMUL_LOAD_WORK)/cmul_load_proof/logfile.txt
-	cd $(CMUL_LOAD_WORK) && (sby -f cmul_load.sby bad > /dev/null || true)
-	grep -q "DONE (FAIL" $(CMUL_LOAD_WORK)/cmul_load_bad/logfile.txt
+	for unit in 1 0; do \
+	  work=$(CMUL_LOAD_WORK)/unit$$unit; \
+	  mkdir -p $$work && \
+	  $(PYTHON) tests/mutant_proofs/cmul_load.py rtl/butterfly.sv rtl/cmul.sv $$unit 1 $$work/gold.sv $$work/mutated.sv && \
+	  $(PYTHON) tests/mutant_proofs/cmul_load.py rtl/butterfly.sv rtl/cmul.sv $$unit 0 $$work/gold.sv $$work/mutated_bad.sv && \
+	  cp tests/mutant_proofs/cmul_load_miter.sv tests/mutant_proofs/cmul_load.sby $$work/ && \
+	  (cd $$work && sby -f cmul_load.sby proof) && \
+	  grep -q "DONE (PASS" $$work/cmul_load_proof/logfile.txt && \
+	  (cd $$work && (sby -f cmul_load.sby bad > /dev/null || true)) && \
+	  grep -q "DONE (FAIL" $$work/cmul_load_bad/logfile.txt || exit 1; \
+	done
 
 # a surviving mutant of bank port 2, the rotation match of its read hit stuck at 1, proved
 # to change no bank read data that the butterfly or the MAC loads (abc pdr); stuck at 0 it
@@ -98,7 +102,54 @@ mutant-proof-gain-write-through:
 	cd $(GAIN_WRITE_WORK) && (sby -f gain_write_through.sby bad > /dev/null || true)
 	grep -q "DONE (FAIL" $(GAIN_WRITE_WORK)/gain_write_through_bad/logfile.txt
 
-test: model-test cmul-test mutant-proofs mutant-proof-cmul-load mutant-proof-bank-read-hit mutant-proof-gain-write-through
+# the memory port's access gate without reset_open_q in its enable, proved on the port alone
+# with every input free to change none of its outputs (abc pdr); without read_q != 4'd0 it
+# does, and the same miter must find that
+ACCESS_GATE_WORK = $(BUILD)/mutant_proofs/access_reset_open
+mutant-proof-access-reset-open:
+	mkdir -p $(ACCESS_GATE_WORK)
+	$(PYTHON) tests/mutant_proofs/access_reset_open.py reset_open rtl/mem_port.sv rtl/clock_gate.sv $(ACCESS_GATE_WORK)/gold.sv $(ACCESS_GATE_WORK)/mutated.sv
+	$(PYTHON) tests/mutant_proofs/access_reset_open.py read rtl/mem_port.sv rtl/clock_gate.sv $(ACCESS_GATE_WORK)/gold.sv $(ACCESS_GATE_WORK)/mutated_bad.sv
+	cp tests/mutant_proofs/access_reset_open_miter.sv tests/mutant_proofs/access_reset_open.sby $(ACCESS_GATE_WORK)/
+	cd $(ACCESS_GATE_WORK) && sby -f access_reset_open.sby proof
+	grep -q "DONE (PASS" $(ACCESS_GATE_WORK)/access_reset_open_proof/logfile.txt
+	cd $(ACCESS_GATE_WORK) && (sby -f access_reset_open.sby bad > /dev/null || true)
+	grep -q "DONE (FAIL" $(ACCESS_GATE_WORK)/access_reset_open_bad/logfile.txt
+
+# the host bridge's status gate without mem_req_q in its enable, which holds a granted write
+# request until the next status event, so the same word is written again every cycle. Four
+# proofs (abc pdr) cover it: the spi slave raises requests eight SCLK edges apart at least;
+# with that, the host bridge and memory port change nothing that leaves them but the memory
+# enables and host_open, repeat only the last write and hold host_open longer only while the
+# sequencer is halted; extra clk_seq edges while halted change nothing that leaves the
+# sequencer and the address generator; and extra datapath and mac edges while halted change
+# nothing that leaves the datapath. Each has a run that must fail: a read frame's word one
+# edge after its address, no en_host in the status gate's enable, no owed drops in the
+# sequencer's, and a MAC whose flush keeps its slot tags. The datapath proof has not yet
+# finished within its 20-minute limit, so this target fails.
+STATUS_GATE_WORK = $(BUILD)/mutant_proofs/status_mem_req
+STATUS_GATE_SOURCES = rtl/sequencer.sv rtl/agu.sv rtl/host_bridge.sv rtl/mem_port.sv rtl/sync_2ff.sv rtl/clock_gate.sv \
+  rtl/mac.sv rtl/butterfly.sv rtl/cmul.sv rtl/booth_sum.sv rtl/bank_port.sv rtl/spi_slave.sv
+STATUS_GATE_FILES = $(addprefix $(STATUS_GATE_WORK)/,units.sv units_bad.sv datapath_cut.sv datapath_cut_bad.sv \
+  spi_slave_bad.sv gold.sv)
+mutant-proof-status-mem-req:
+	mkdir -p $(STATUS_GATE_WORK)
+	$(PYTHON) tests/mutant_proofs/status_mem_req.py mem_req $(STATUS_GATE_SOURCES) $(STATUS_GATE_FILES) $(STATUS_GATE_WORK)/mutated.sv
+	$(PYTHON) tests/mutant_proofs/status_mem_req.py en_host $(STATUS_GATE_SOURCES) $(STATUS_GATE_FILES) $(STATUS_GATE_WORK)/mutated_bad.sv
+	cp tests/mutant_proofs/status_mem_req_miter.sv tests/mutant_proofs/status_mem_req.sby $(STATUS_GATE_WORK)/
+	cp tests/mutant_proofs/sequencer_edges_miter.sv tests/mutant_proofs/sequencer_edges.sby $(STATUS_GATE_WORK)/
+	cp tests/mutant_proofs/datapath_edges_miter.sv tests/mutant_proofs/datapath_edges.sby $(STATUS_GATE_WORK)/
+	cp tests/mutant_proofs/spi_request_gap_miter.sv tests/mutant_proofs/spi_request_gap.sby rtl/spi_slave.sv $(STATUS_GATE_WORK)/
+	cp rtl/sync_2ff.sv $(STATUS_GATE_WORK)/
+	for proof in spi_request_gap status_mem_req sequencer_edges datapath_edges; do \
+	  (cd $(STATUS_GATE_WORK) && sby -f $$proof.sby proof) && \
+	  grep -q "DONE (PASS" $(STATUS_GATE_WORK)/$${proof}_proof/logfile.txt && \
+	  (cd $(STATUS_GATE_WORK) && (sby -f $$proof.sby bad > /dev/null || true)) && \
+	  grep -q "DONE (FAIL" $(STATUS_GATE_WORK)/$${proof}_bad/logfile.txt || exit 1; \
+	done
+
+test: model-test cmul-test mutant-proofs mutant-proof-cmul-load mutant-proof-bank-read-hit mutant-proof-gain-write-through \
+  mutant-proof-access-reset-open
 	$(PYTHON) tests/analog_spef_test.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 

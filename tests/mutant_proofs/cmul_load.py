@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
-# sign-off's mutant of the butterfly with two multipliers: op_valid_q[0], the load of
-# unit 0, stuck at 1 (or at 0 for the run that must fail)
+# sign-off's mutant of the butterfly with two multipliers: the load of one unit stuck at 1
+# (or at 0 for the run that must fail). Sign-off names it op_valid_q[0], and in its netlist
+# it is the register loaded from valid_q[3] alone, op_valid_q[1] here, since Yosys numbers
+# the unpacked array from its last element; the proof is run for both units.
 import sys
 
-butterfly_source, cmul_source, stuck, gold_path, mutated_path = sys.argv[1:6]
+butterfly_source, cmul_source, unit, stuck, gold_path, mutated_path = sys.argv[1:7]
+if unit not in ("0", "1"):
+    sys.exit(f"cmul-load proof: unit {unit!r} is neither 0 nor 1")
 if stuck not in ("0", "1"):
     sys.exit(f"cmul-load proof: stuck value {stuck!r} is neither 0 nor 1")
 
@@ -15,8 +19,9 @@ def take(text, old, new, source):
 
 
 # The two carry-save trees of each multiplier are cut out, and their rows come in as
-# free inputs. The miter gives both copies the same rows whenever the trees see the same
-# operands, which holds for any function of the operands, so the cut loses no behaviour.
+# free inputs. The miter gives equal operands equal rows, between the copies in one cycle
+# and within a copy from one cycle to the next. The real trees do the same, so a pass
+# with the cut is a pass without it.
 cmul = open(cmul_source).read()
 cmul = take(cmul, "module cmul (\n", "module cmul_cut (\n", cmul_source)
 cmul = take(cmul, "  output logic signed [34:0] p_im\n);\n", """  output logic signed [34:0] p_im,
@@ -49,7 +54,7 @@ open(gold_path, "w").write(gold + cmul)
 # every reader of the register sees the stuck value
 mutated = take(butterfly, "module butterfly #(", "module butterfly_mutated #(", butterfly_source)
 mutated = take(mutated, "      .load    (op_valid_q[u]),\n",
-               f"      .load    (u == 0 ? 1'b{stuck} : op_valid_q[u]),\n", butterfly_source)
+               f"      .load    (u == {unit} ? 1'b{stuck} : op_valid_q[u]),\n", butterfly_source)
 mutated = take(mutated, "        multiply_q[u] <= op_valid_q[u];\n",
-               f"        multiply_q[u] <= u == 0 ? 1'b{stuck} : op_valid_q[u];\n", butterfly_source)
+               f"        multiply_q[u] <= u == {unit} ? 1'b{stuck} : op_valid_q[u];\n", butterfly_source)
 open(mutated_path, "w").write(mutated)

@@ -75,11 +75,34 @@ module miter (
     .tree_rows    (gate_rows)
   );
 
-  // same operands, same rows, within one cycle
+  // The trees are one function of their operands, so each copy also gets the rows of the
+  // cycle before when its operands have not changed. The stuck load reloads unit 1 every
+  // cycle from registers that hold still, and only this keeps its rows from drifting.
+  logic             started = 1'b0;
+  logic [1:0][83:0]  gold_operands_last;
+  logic [1:0][83:0]  gate_operands_last;
+  logic [1:0][139:0] gold_rows_last;
+  logic [1:0][139:0] gate_rows_last;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+    gold_operands_last <= gold_operands;
+    gate_operands_last <= gate_operands;
+    gold_rows_last <= gold_rows;
+    gate_rows_last <= gate_rows;
+  end
+
+  // same operands, same rows
   always_comb begin
     for (int u = 0; u < 2; u++) begin
       if (gold_operands[u] == gate_operands[u]) begin
         assume (gold_rows[u] == gate_rows[u]);
+      end
+      if (started && gold_operands[u] == gold_operands_last[u]) begin
+        assume (gold_rows[u] == gold_rows_last[u]);
+      end
+      if (started && gate_operands[u] == gate_operands_last[u]) begin
+        assume (gate_rows[u] == gate_rows_last[u]);
       end
     end
   end
