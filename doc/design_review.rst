@@ -190,7 +190,7 @@ RTL does.
      - none: the extra reads change only bank 2's read data in cycles that no
        unit loads
      - ``make mutant-proof-bank-read-hit``
-   * - 93: the load of a complex multiplier unit stuck at 1
-     - none for unit 0; unit 1, which sign-off's netlist mutates, is in the
-       README's open list
-     - ``make mutant-proof-cmul-load``
+   * - 93: the load of a complex multiplier unit stuck at 1 (unit 1 in
+       sign-off's netlist, unit 0 as its text reads)
+     - none: the extra loads take the operands that the unit already holds
+     - ``make mutant-proof-cmul-load`` (both units)

@@ -68,7 +68,7 @@ unedited copy passed every run in both.
    * - ``mutant_93``, ``mutant_93_as_named``
      - survived
      - survived
-     - unit 0's load: proved (``make mutant-proof-cmul-load``); unit 1's load, the register that the netlist mutates: see the README
+     - proved to change no output of the butterfly, for both units (``make mutant-proof-cmul-load``)
    * - ``hist_read`` (``u_gate_hist`` without ``hist_read_q``)
      - survived
      - killed
@@ -140,7 +140,7 @@ unedited copy passed every run in both.
    * - ``access_reset_open``
      - survived
      - survived
-     - no run; see the README
+     - proved to change no output of the memory port (``make mutant-proof-access-reset-open``)
    * - ``access_mem_req``
      - killed
      - killed
