@@ -117,31 +117,35 @@ mutant-proof-access-reset-open:
 	grep -q "DONE (FAIL" $(ACCESS_GATE_WORK)/access_reset_open_bad/logfile.txt
 
 # the host bridge's status gate without mem_req_q in its enable, which holds a granted write
-# request until the next status event, so the same word is written again every cycle. Four
-# proofs (abc pdr) cover it: the spi slave raises requests eight SCLK edges apart at least;
-# with that, the host bridge and memory port change nothing that leaves them but the memory
-# enables and host_open, repeat only the last write and hold host_open longer only while the
-# sequencer is halted; extra clk_seq edges while halted change nothing that leaves the
-# sequencer and the address generator; and extra datapath and mac edges while halted change
-# nothing that leaves the datapath. Each has a run that must fail: a read frame's word one
-# edge after its address, no en_host in the status gate's enable, no owed drops in the
-# sequencer's, and a MAC whose flush keeps its slot tags. The datapath proof has not yet
-# finished within its 20-minute limit, so this target fails.
+# request until the next status event, so the same word is written again every cycle and the
+# datapath and MAC clocks get extra edges while the sequencer is halted. Seven proofs cover
+# it. The spi slave raises requests eight SCLK edges apart at least. With that, the host
+# bridge and memory port change nothing that leaves them but the memory enables and
+# host_open, repeat only the last write and hold host_open longer only while the sequencer is
+# halted. While halted, the sequencer and the address generator hold no request, and the
+# butterfly, the MAC and the bank write registers are idle (abc pdr). With that, extra
+# clk_seq edges change nothing that leaves the sequencer and the address generator
+# (k-induction). Extra clk_dp edges change no bank write and no bank word where the
+# butterfly or the MAC loads it, though a stale read request may be served at another edge
+# (abc pdr). Extra edges change no output of the butterfly and none of the MAC (k-induction).
+# Each has a run that must fail: a read frame's word one edge after its address, no en_host
+# in the status gate's enable, no owed drops in the sequencer's, a MAC whose flush keeps its
+# slot tags (idle and bank proofs), a butterfly whose twiddle register loads on a stale tag,
+# and a MAC whose accumulators load on a stale first tag.
 STATUS_GATE_WORK = $(BUILD)/mutant_proofs/status_mem_req
 STATUS_GATE_SOURCES = rtl/sequencer.sv rtl/agu.sv rtl/host_bridge.sv rtl/mem_port.sv rtl/sync_2ff.sv rtl/clock_gate.sv \
   rtl/mac.sv rtl/butterfly.sv rtl/cmul.sv rtl/booth_sum.sv rtl/bank_port.sv rtl/spi_slave.sv
 STATUS_GATE_FILES = $(addprefix $(STATUS_GATE_WORK)/,units.sv units_bad.sv datapath_cut.sv datapath_cut_bad.sv \
-  spi_slave_bad.sv gold.sv)
+  datapath_cut_twiddle.sv datapath_cut_accumulate.sv spi_slave_bad.sv gold.sv)
+STATUS_GATE_PROOFS = spi_request_gap status_mem_req sequencer_edges datapath_idle bank_reads butterfly_edges mac_edges
 mutant-proof-status-mem-req:
 	mkdir -p $(STATUS_GATE_WORK)
 	$(PYTHON) tests/mutant_proofs/status_mem_req.py mem_req $(STATUS_GATE_SOURCES) $(STATUS_GATE_FILES) $(STATUS_GATE_WORK)/mutated.sv
 	$(PYTHON) tests/mutant_proofs/status_mem_req.py en_host $(STATUS_GATE_SOURCES) $(STATUS_GATE_FILES) $(STATUS_GATE_WORK)/mutated_bad.sv
-	cp tests/mutant_proofs/status_mem_req_miter.sv tests/mutant_proofs/status_mem_req.sby $(STATUS_GATE_WORK)/
-	cp tests/mutant_proofs/sequencer_edges_miter.sv tests/mutant_proofs/sequencer_edges.sby $(STATUS_GATE_WORK)/
-	cp tests/mutant_proofs/datapath_edges_miter.sv tests/mutant_proofs/datapath_edges.sby $(STATUS_GATE_WORK)/
-	cp tests/mutant_proofs/spi_request_gap_miter.sv tests/mutant_proofs/spi_request_gap.sby rtl/spi_slave.sv $(STATUS_GATE_WORK)/
-	cp rtl/sync_2ff.sv $(STATUS_GATE_WORK)/
-	for proof in spi_request_gap status_mem_req sequencer_edges datapath_edges; do \
+	cp $(foreach proof,$(STATUS_GATE_PROOFS),tests/mutant_proofs/$(proof)_miter.sv tests/mutant_proofs/$(proof).sby) \
+	  $(STATUS_GATE_WORK)/
+	cp rtl/spi_slave.sv rtl/sync_2ff.sv $(STATUS_GATE_WORK)/
+	for proof in $(STATUS_GATE_PROOFS); do \
 	  (cd $(STATUS_GATE_WORK) && sby -f $$proof.sby proof) && \
 	  grep -q "DONE (PASS" $(STATUS_GATE_WORK)/$${proof}_proof/logfile.txt && \
 	  (cd $(STATUS_GATE_WORK) && (sby -f $$proof.sby bad > /dev/null || true)) && \

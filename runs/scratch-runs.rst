@@ -120,7 +120,7 @@ unedited copy passed every run in both.
    * - ``status_mem_req``
      - survived
      - survived
-     - no run; see the README
+     - proved to change no output of the chip in seven parts (``make mutant-proof-status-mem-req``, 3 min 22 s)
    * - ``status_ring_clear``
      - killed
      - killed

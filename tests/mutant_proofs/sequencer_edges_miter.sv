@@ -182,10 +182,86 @@ module miter (
 
   assign gold_halted = g_copy[0].halted;
 
+  // While halted the sequencer and the address generator hold no request (datapath-idle
+  // proof, on the units as wola_core connects them).
+  logic gold_idle;
+
+  always_comb begin
+    gold_idle = !g_copy[0].u_seq.running_q && !g_copy[0].u_seq.busy_q && !g_copy[0].u_seq.code_men_q
+             && !g_copy[0].u_seq.step_start_q && !g_copy[0].u_seq.drained_q && !g_copy[0].u_seq.pending_q
+             && g_copy[0].u_seq.step_kind_q == 3'd0;
+    gold_idle = gold_idle && !g_copy[0].u_agu.slot_valid_q && !g_copy[0].u_agu.hist_men_q
+             && !g_copy[0].u_agu.win_men_q && !g_copy[0].u_agu.ola_men_q && !g_copy[0].u_agu.gain_men_q
+             && g_copy[0].u_agu.fetch_q == 2'd0 && !g_copy[0].u_agu.tw_men_a_q && !g_copy[0].u_agu.tw_men_b_q;
+    if (gold_halted) begin
+      assume (gold_idle);
+    end
+  end
+
   always_comb begin
     assert (g_copy[0].seq == g_copy[1].seq);
     assert (g_copy[0].agu == g_copy[1].agu);
     assert (g_copy[0].halted == g_copy[1].halted);
+  end
+
+  // An extra edge comes only with every other term of en_seq low, and from an idle halted
+  // state such an edge changes no register, so the copies stay equal register for register.
+  // These equalities make the outputs' check inductive.
+  always_comb begin
+    assert (g_copy[0].u_seq.state_q == g_copy[1].u_seq.state_q);
+    assert (g_copy[0].u_seq.running_q == g_copy[1].u_seq.running_q);
+    assert (g_copy[0].u_seq.busy_q == g_copy[1].u_seq.busy_q);
+    assert (g_copy[0].u_seq.pc_q == g_copy[1].u_seq.pc_q);
+    assert (g_copy[0].u_seq.code_men_q == g_copy[1].u_seq.code_men_q);
+    assert (g_copy[0].u_seq.frame_q == g_copy[1].u_seq.frame_q);
+    assert (g_copy[0].u_seq.prog_q == g_copy[1].u_seq.prog_q);
+    assert (g_copy[0].u_seq.mute_q == g_copy[1].u_seq.mute_q);
+    assert (g_copy[0].u_seq.marked_q == g_copy[1].u_seq.marked_q);
+    assert (g_copy[0].u_seq.hop_cleared_q == g_copy[1].u_seq.hop_cleared_q);
+    assert (g_copy[0].u_seq.window_done_q == g_copy[1].u_seq.window_done_q);
+    assert (g_copy[0].u_seq.served_q == g_copy[1].u_seq.served_q);
+    assert (g_copy[0].u_seq.drained_q == g_copy[1].u_seq.drained_q);
+    assert (g_copy[0].u_seq.pending_q == g_copy[1].u_seq.pending_q);
+    assert (g_copy[0].u_seq.pending_frame_q == g_copy[1].u_seq.pending_frame_q);
+    assert (g_copy[0].u_seq.pending_marked_q == g_copy[1].u_seq.pending_marked_q);
+    assert (g_copy[0].u_seq.ended_done_q == g_copy[1].u_seq.ended_done_q);
+    assert (g_copy[0].u_seq.hop_done_q == g_copy[1].u_seq.hop_done_q);
+    assert (g_copy[0].u_seq.hop_dropped_q == g_copy[1].u_seq.hop_dropped_q);
+    assert (g_copy[0].u_seq.drops_owed_q == g_copy[1].u_seq.drops_owed_q);
+    assert (g_copy[0].u_seq.exponent_q == g_copy[1].u_seq.exponent_q);
+    assert (g_copy[0].u_seq.step_kind_q == g_copy[1].u_seq.step_kind_q);
+    assert (g_copy[0].u_seq.step_start_q == g_copy[1].u_seq.step_start_q);
+    assert (g_copy[0].u_seq.pass_q == g_copy[1].u_seq.pass_q);
+    assert (g_copy[0].u_seq.inverse_q == g_copy[1].u_seq.inverse_q);
+    assert (g_copy[0].u_seq.rd_buffer_q == g_copy[1].u_seq.rd_buffer_q);
+    assert (g_copy[0].u_seq.wr_buffer_q == g_copy[1].u_seq.wr_buffer_q);
+    assert (g_copy[0].u_seq.prescale_q == g_copy[1].u_seq.prescale_q);
+    assert (g_copy[0].u_seq.ola_shift_q == g_copy[1].u_seq.ola_shift_q);
+    assert (g_copy[0].u_seq.index_q == g_copy[1].u_seq.index_q);
+    assert (g_copy[0].u_seq.sub_q == g_copy[1].u_seq.sub_q);
+    for (int b = 0; b < 4; b++) begin
+      assert (g_copy[0].u_seq.buffer_exp_q[b] == g_copy[1].u_seq.buffer_exp_q[b]);
+      assert (g_copy[0].u_seq.buffer_shift_q[b] == g_copy[1].u_seq.buffer_shift_q[b]);
+    end
+    assert (g_copy[0].u_agu.slot_valid_q == g_copy[1].u_agu.slot_valid_q);
+    assert (g_copy[0].u_agu.slot_first_q == g_copy[1].u_agu.slot_first_q);
+    assert (g_copy[0].u_agu.slot_last_q == g_copy[1].u_agu.slot_last_q);
+    assert (g_copy[0].u_agu.slot_index_q == g_copy[1].u_agu.slot_index_q);
+    assert (g_copy[0].u_agu.slot_rot_q == g_copy[1].u_agu.slot_rot_q);
+    assert (g_copy[0].u_agu.hist_men_q == g_copy[1].u_agu.hist_men_q);
+    assert (g_copy[0].u_agu.hist_addr_q == g_copy[1].u_agu.hist_addr_q);
+    assert (g_copy[0].u_agu.win_men_q == g_copy[1].u_agu.win_men_q);
+    assert (g_copy[0].u_agu.win_addr_q == g_copy[1].u_agu.win_addr_q);
+    assert (g_copy[0].u_agu.ola_men_q == g_copy[1].u_agu.ola_men_q);
+    assert (g_copy[0].u_agu.ola_addr_q == g_copy[1].u_agu.ola_addr_q);
+    assert (g_copy[0].u_agu.gain_men_q == g_copy[1].u_agu.gain_men_q);
+    assert (g_copy[0].u_agu.gain_addr_q == g_copy[1].u_agu.gain_addr_q);
+    assert (g_copy[0].u_agu.fetch_q == g_copy[1].u_agu.fetch_q);
+    assert (g_copy[0].u_agu.step_q == g_copy[1].u_agu.step_q);
+    assert (g_copy[0].u_agu.tw_men_a_q == g_copy[1].u_agu.tw_men_a_q);
+    assert (g_copy[0].u_agu.tw_addr_a_q == g_copy[1].u_agu.tw_addr_a_q);
+    assert (g_copy[0].u_agu.tw_men_b_q == g_copy[1].u_agu.tw_men_b_q);
+    assert (g_copy[0].u_agu.tw_addr_b_q == g_copy[1].u_agu.tw_addr_b_q);
   end
 
 endmodule

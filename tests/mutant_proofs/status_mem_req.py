@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 # the host bridge's status gate without mem_req_q in its enable (without en_host for the
-# run that must fail), with the units that the extra memory request reaches on clk_seq
+# run that must fail), with the units that the extra memory request reaches on clk_seq,
+# clk_dp and clk_mac
 import re
 import sys
 
 term = sys.argv[1]
 sources = sys.argv[2:14]
-units_path, units_bad_path, cut_path, cut_bad_path, spi_bad_path, gold_path, mutated_path = sys.argv[14:21]
+units_path, units_bad_path, cut_path, cut_bad_path, cut_twiddle_path, cut_accumulate_path = sys.argv[14:20]
+spi_bad_path, gold_path, mutated_path = sys.argv[20:23]
 sequencer_source, agu_source, host_bridge_source, mem_port_source, sync_source, clock_gate_source = sources[0:6]
 mac_source, butterfly_source, cmul_source, booth_source, bank_port_source, spi_source = sources[6:12]
 terms = {"mem_req": " || mem_req_q", "en_host": "en_host || "}
@@ -133,6 +135,19 @@ mac_bad = take(mac, flush, """    end else begin
       valid_q[0] <= slot_valid;
 """, mac_source)
 open(cut_bad_path, "w").write(mac_bad + others)
+
+# The runs that must fail for the butterfly and the MAC alone load a register on a tag
+# whose valid flag is clear: the two-multiplier butterfly's first twiddle word, and the
+# MAC's accumulators.
+two_start = butterfly.index("  end else if (NUM_CMUL == 2) begin : g_two\n")
+two_end = butterfly.index("  end else begin : g_one\n")
+twiddle = "      if (valid_q[1] && first_of_set(order_q[1][3:0], pass)) begin\n"
+two = take(butterfly[two_start:two_end], twiddle, twiddle.replace("valid_q[1] && ", ""), butterfly_source)
+open(cut_twiddle_path, "w").write(mac + butterfly[:two_start] + two + butterfly[two_end:] + cmul
+                                  + gate_clock(open(bank_port_source).read(), bank_port_source))
+accumulate = "    if (valid_q[4]) begin\n      for (int c = 0; c < 2; c++) begin\n        acc_q[c]"
+mac_accumulate = take(mac, accumulate, accumulate.replace("valid_q[4]", "valid_q[4] || first_q[4]"), mac_source)
+open(cut_accumulate_path, "w").write(mac_accumulate + others)
 
 # the run that must fail loads a read frame's word one SCLK edge after its address
 read_load = "  assign read_load = header_done_q && read_frame_q && bit_count_q == 5'd31;\n"
