@@ -122,10 +122,12 @@ cat >"$work/trace.vlt" <<EOF
 tracing_off -file "$kit/sg13g2_sram/*"
 EOF
 
-# compile
+# compile, with the bench's include folders from design.json
 program=$work/obj/idle_power_sim
+bench_includes=$(${PYTHON:-python3} -c 'import json; print(" ".join("-I" + d for d in json.load(open("design.json"))["bench"]["inc"]))') \
+  || fail "no bench include folders in design.json"
 if ! timeout 3600 verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
-  -j 4 --top-module idle_power_top --Mdir "$work/obj" -o idle_power_sim \
+  -j 4 --top-module idle_power_top --Mdir "$work/obj" -o idle_power_sim $bench_includes \
   "$work/trace.vlt" "$models" $macro_files \
   "$root/tb/wola_tb_pkg.sv" "$root/tb/afe_model.sv" "$root/tb/wola_tb.sv" \
   "$netlist" "$work/idle_power_top.sv" >"$work/compile.log" 2>&1; then
