@@ -1,9 +1,9 @@
 name,figure,value
-wola_chip,bench_full_end_ns,4.56585e+06
-wola_chip,bench_full_start_ns,3.50388e+06
+wola_chip,bench_full_end_ns,3.84923e+06
+wola_chip,bench_full_start_ns,2.78726e+06
 wola_chip,bench_hop_cycles,2564
-wola_chip,bench_idle_end_ns,4.879e+06
-wola_chip,bench_idle_start_ns,4.5669e+06
+wola_chip,bench_idle_end_ns,4.16238e+06
+wola_chip,bench_idle_start_ns,3.85028e+06
 wola_chip,cell_area_um2,637860
 wola_chip,core_area_um2,3.13163e+06
 wola_chip,die_area_um2,6.23002e+06
