@@ -13,72 +13,83 @@ cells.
 
 ![routed chip](runs/layout.png)
 
-The picture is the routed chip of run route-13 after the post-route ECO, as
-the flow's final report draws it.
+The picture is the routed chip of run route-14 after the post-route ECO, as
+the flow's final report draws it; its layout equals route-13's.
 
 **The design is not signed off.** The targets table gives the figures of
-release 1.1, from run **route-13**: `make signoff SIGNOFF_ARGS='-j 8
---record'` in one piece, in a clean clone of commit 330c8b7 with an empty
+release 1.2, from run **route-14**: `make signoff SIGNOFF_ARGS='-j 8
+--record'` in one piece, in a clean clone of commit 4605c5c with an empty
 build folder and a HOME of its own: synthesis to the routed database, the
 ECO's two rounds, the seal and fill, the whole sign-off and every project
-check (runs/route-13.rst, runs/signoff-route-13.rst). Sign-off ended
+check (runs/route-14.rst, runs/signoff-route-14.rst). Sign-off ended
 **SIGNOFF OPEN**: 28 checks pass and the only open check is parasitics, on
 its 'tool:' row (the bond pad pin of the eight analog terminal nets, below).
-Every project check passes. The commits after 330c8b7 change documents and
-records only; none of them is an input of `make signoff`.
+Every project check passes but idle power, which could not compile the bench
+in that run, so `make` ended with status 2 (below). Commit e2f8f51 mends the
+idle-power check, and `make idle-power` at e2f8f51 passes on route-14's
+database with route-13's figures. The other commits after 4605c5c change
+documents, records and the mutant proofs (tests/mutant_proofs and their
+targets in the Makefile); none of them changes the RTL, the bench, the flow
+or the recipe of `make signoff`.
 
-`signoff run signoff/wola_chip.toml --release` on route-13's database ends
+`signoff run signoff/wola_chip.toml --release` on route-14's database ends
 **SIGNOFF FAIL**, 29 checks passed, on the same parasitics row alone, since
-the release bars admit no open row (runs/release-1.1.rst).
+the release bars admit no open row (runs/release-1.2.rst).
 
-Release 1.0 is commit 102ca41, with its figures from route-11 at ee451b1; it
-still builds those figures from its own checkout (see Release 1.0 below).
+Release 1.2 changes the bench, the cases and the proofs, not the design: its
+RTL and flow are those of release 1.1, and route-14's routed base is the same
+database as route-13's (sha1 a99d3c1c95a89510b5d0f46b09d49942bd7839dc of
+5_2_route.odb in both runs), so every layout figure of release 1.1 stands.
+Release 1.1 is commit 330c8b7 (route-13) and release 1.0 is commit 102ca41
+(figures from route-11 at ee451b1); each still builds its figures from its
+own checkout (see Release 1.0 and Release 1.1 below).
 
-**RTL freeze:** the RTL of release 1.1 is frozen at commit 531f7c9. It adds
-to release 1.0's RTL (frozen at fbc029a) two changes, each with its reason
-from the idle-power breakdown of route-11 (runs/idle-power-route-11.rst),
-where the ungated branch takes 88% of idle power: the history and overlap-add
-SRAMs clocked through gates of their own (commit 0927019), and `afe_if`, the
-host bridge's status and counters and the host memory port clocked on their
-events (commit 531f7c9). Release 1.0's RTL freeze was fbc029a, after the
-complex multiplier's restructuring (3eef151) and the abandoned hop on a ring
-clear (1a84778). A later RTL change needs a reason from a report, a review
-finding or a failing test.
+**RTL freeze:** the RTL of releases 1.1 and 1.2 is frozen at commit 531f7c9.
+It adds to release 1.0's RTL (frozen at fbc029a) two changes, each with its
+reason from the idle-power breakdown of route-11
+(runs/idle-power-route-11.rst), where the ungated branch takes 88% of idle
+power: the history and overlap-add SRAMs clocked through gates of their own
+(commit 0927019), and `afe_if`, the host bridge's status and counters and the
+host memory port clocked on their events (commit 531f7c9). Release 1.0's RTL
+freeze was fbc029a, after the complex multiplier's restructuring (3eef151)
+and the abandoned hop on a ring clear (1a84778). No case of release 1.2
+fails on this RTL, so it is unchanged. A later RTL change needs a reason from
+a report, a review finding or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 (`bench_hop_cycles`) | route-13 sign-off, 330c8b7 |
-| bench runs on the RTL | all pass | bench passes, 15 of 15 items, `+test=rerun` among them | route-13 sign-off, 330c8b7 |
-| coverage | 90% of lines and branches | coverage passes, 3 of 3 items (99.2% of lines, 98.4% of branches) | route-13 sign-off, 330c8b7 |
-| mutants | as the lock's bars | mutants pass, 2 of 2 items (90% killed, 75% of control mutants); survivors listed below | route-13 sign-off, 330c8b7 |
-| gate simulation, equivalence, RTL match, crossings, structure | pass | gate simulation 20 of 20, equivalence 6 of 6, RTL match 7 of 7, crossings 16 of 16, structure 6 of 6 | route-13 sign-off, 330c8b7 |
-| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.165 ns (func; `u_cmul.re_negative_q[3]` to `u_cmul.sum_im_q[13]` in complex multiplier 0); shift +4.35 ns | route-13 sign-off, 330c8b7 |
-| hold, every corner and mode | >= 0 | +0.106 ns at the fast corner (func and shift); +0.233 ns slow, +0.147 ns typical | route-13 sign-off, 330c8b7 |
-| slew, capacitance, fanout | Liberty's and the SDC's | electrical passes, 19 of 19 items, at every corner and mode | route-13 sign-off, 330c8b7 |
-| clock-pin slew at the typical corner, port skew | 150 ps; 300 ps of the mean | clocks pass (19 of 19 items; sign-off's clock slew figure 106 ps); eight registers listed as clocked apart (three falling-edge, five on the pad branch) | route-13 sign-off, 330c8b7 |
-| port budgets, constraints and exceptions | as the limits | sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3, corners 12 of 12 | route-13 sign-off, 330c8b7 |
-| parasitics of every loaded net | all | the eight analog terminal nets reported partly annotated, each without its bond pad cover cell's pin (the 'tool:' item, open); `make analog-spef` stands in and passes: the port, pad and converter pins of all eight at every corner | route-13 sign-off, 330c8b7 |
-| utilization | 53% | 51.8% at placement; 53.9% of the core with macros at the end (sign-off's figure) | route-13 (`make check-floorplan`; sign-off), 330c8b7 |
-| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2, core 1,770 um | route-13 (`make check-floorplan`), 330c8b7 |
-| global-route overflow, router markers, antennas | 0 | overflow 0 in the base's and both ECO rounds' global routes; 0 router markers; antenna passes | route-13 sign-off, 330c8b7 |
-| routing (opens, shorts), LVS | clean | routing 6 of 6, LVS 27 of 27 (with the `afe_fill` cell) | route-13 sign-off, 330c8b7 |
-| DRC (KLayout, main, density and extra rules) | clean | drc passes, 3 of 3 items, 0 violations (818 bond-pad markers inside black boxes, which sign-off does not count) | route-13 sign-off, 330c8b7 |
-| static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.42% (5.05 mV), VSS 0.35% (4.26 mV); the converter's avss 0.56% (sign-off) | route-13 sign-off, 330c8b7 |
-| current per grid segment | technology LEF's DC limits | pass (worst: a Metal1 VDD rail at 34.2% of its limit) | route-13 (`make ir-limits`), 330c8b7 |
-| full-load power (sign-off workload, typical) | recorded | 136.8 mW in all, of which 98.1 mW in the pads, 13.8 mW clock, 7.6 mW in the SRAMs and 1.2 mW leakage (sign-off's figures) | route-13 sign-off, 330c8b7 |
-| idle power | at most 15% of full load (release 1.1 goal: 12%, with full load at most 37.38 mW) | 4.7% (1.485 of 31.714 mW of standard-cell power); release 1.0: 14.9% (5.586 of 37.383 mW) | route-13 (`make idle-power`), 330c8b7 |
-| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 13.3% (16,446 of 123,835 um, after the ECO); release 1.0: 32.8% (52,586 of 160,300 um); goal not met | route-13 (flow's final report, clock_wire.rpt), 330c8b7 |
-| scan shift, four chains | pass | pass: 881 flops in each chain at 50 ns | route-13 (`make scan-shift`), 330c8b7 |
-| four-state reset check | no unknown control output | passes on the RTL and the routed netlist | route-13 (`make xcheck`), 330c8b7 |
-| capture-mode timing | >= 0 | setup +4.32 ns and hold +0.199 ns at the slow corner; setup +10.22 ns and hold +0.077 ns at the fast corner | route-13 (`make capture-timing`), 330c8b7 |
-| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | size check passes (2 of 2, at most 62,000 core cells); 33,786 logic cells and 45,175 placed cells at the end; 42,615 cells in synthesis | route-13 sign-off, 330c8b7 |
+| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 (`bench_hop_cycles`) | route-14 sign-off, 4605c5c |
+| bench runs on the RTL | all pass | bench passes, 17 of 17 items: 12 runs, `+test=midreset` and `+test=keep` among them; 35.6 s of RTL simulation (sign-off advises under 40 s) | route-14 sign-off, 4605c5c |
+| coverage | 90% of lines and branches | coverage passes, 3 of 3 items (99.2% of lines, 98.4% of branches) | route-14 sign-off, 4605c5c |
+| mutants | as the lock's bars | mutants pass, 2 of 2 items (96.7% killed, 85% of control mutants); the four survivors (21, 93, 106, 108) are each proved to change no output by a project proof (Release 1.2) | route-14 sign-off, 4605c5c |
+| gate simulation, equivalence, RTL match, crossings, structure | pass | gate simulation 24 of 24 (the twelve runs on both netlists), equivalence 6 of 6, RTL match 7 of 7, crossings 16 of 16, structure 6 of 6 | route-14 sign-off, 4605c5c |
+| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.165 ns (func; `u_cmul.re_negative_q[3]` to `u_cmul.sum_im_q[13]` in complex multiplier 0); shift +4.35 ns | route-14 sign-off, 4605c5c |
+| hold, every corner and mode | >= 0 | +0.106 ns at the fast corner (func and shift); +0.233 ns slow, +0.147 ns typical | route-14 sign-off, 4605c5c |
+| slew, capacitance, fanout | Liberty's and the SDC's | electrical passes, 19 of 19 items, at every corner and mode | route-14 sign-off, 4605c5c |
+| clock-pin slew at the typical corner, port skew | 150 ps; 300 ps of the mean | clocks pass (19 of 19 items; sign-off's clock slew figure 106 ps); eight registers listed as clocked apart (three falling-edge, five on the pad branch) | route-14 sign-off, 4605c5c |
+| port budgets, constraints and exceptions | as the limits | sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3, corners 12 of 12 | route-14 sign-off, 4605c5c |
+| parasitics of every loaded net | all | the eight analog terminal nets reported partly annotated, each without its bond pad cover cell's pin (the 'tool:' item, open); `make analog-spef` stands in and passes: the port, pad and converter pins of all eight at every corner | route-14 sign-off, 4605c5c |
+| utilization | 53% | 51.8% at placement; 53.9% of the core with macros at the end (sign-off's figure) | route-14 (`make check-floorplan`; sign-off), 4605c5c |
+| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2, core 1,770 um | route-14 (`make check-floorplan`), 4605c5c |
+| global-route overflow, router markers, antennas | 0 | overflow 0 in the base's and both ECO rounds' global routes; 0 router markers; antenna passes | route-14 sign-off, 4605c5c |
+| routing (opens, shorts), LVS | clean | routing 6 of 6, LVS 27 of 27 (with the `afe_fill` cell) | route-14 sign-off, 4605c5c |
+| DRC (KLayout, main, density and extra rules) | clean | drc passes, 3 of 3 items, 0 violations (818 bond-pad markers inside black boxes, which sign-off does not count) | route-14 sign-off, 4605c5c |
+| static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.42% (5.05 mV), VSS 0.35% (4.26 mV); the converter's avss 0.56% (sign-off) | route-14 sign-off, 4605c5c |
+| current per grid segment | technology LEF's DC limits | pass (worst: a Metal1 VDD rail at 34.2% of its limit) | route-14 (`make ir-limits`), 4605c5c |
+| full-load power (sign-off workload, typical) | recorded | 136.8 mW in all, of which 98.1 mW in the pads, 13.8 mW clock, 7.6 mW in the SRAMs and 1.2 mW leakage (sign-off's figures) | route-14 sign-off, 4605c5c |
+| idle power | at most 15% of full load (release 1.1 goal: 12%, with full load at most 37.38 mW) | 4.7% (1.485 of 31.714 mW of standard-cell power); release 1.0: 14.9% (5.586 of 37.383 mW) | route-14's database (`make idle-power` at e2f8f51), equal to route-13 |
+| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 13.3% (16,446 of 123,835 um, after the ECO); release 1.0: 32.8% (52,586 of 160,300 um); goal not met | route-14 (flow's final report, clock_wire.rpt, equal to route-13's), 4605c5c |
+| scan shift, four chains | pass | pass: 881 flops in each chain at 50 ns | route-14 (`make scan-shift`), 4605c5c |
+| four-state reset check | no unknown control output | passes on the RTL and the routed netlist | route-14 (`make xcheck`), 4605c5c |
+| capture-mode timing | >= 0 | setup +4.32 ns and hold +0.199 ns at the slow corner; setup +10.22 ns and hold +0.077 ns at the fast corner | route-14 (`make capture-timing`), 4605c5c |
+| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | size check passes (2 of 2, at most 62,000 core cells); 33,786 logic cells and 45,175 placed cells at the end; 42,615 cells in synthesis | route-14 sign-off, 4605c5c |
 
 Figures rest on the SRAMs' and the converter's abstract views; the
 converter's supply current (1 mA) is an estimate of its views. The flow's
 own figures use its nominal extraction, so they are estimates; sign-off
-extracts its own. doc/results.rst holds route-13's whole sign-off, by mode
+extracts its own. doc/results.rst holds route-14's whole sign-off, by mode
 and corner.
 
 ## Release 1.0
@@ -191,36 +202,82 @@ buffers; the other 6.0 mm is on 47 nets, led by the TDM leaf to tdm_dout's launc
 its chain nets 312 and 194 um) and the nets that cross the bank row, which
 compete with about 340 signal nets for the gap.
 
+## Release 1.2
+
+Release 1.2 answers the surviving mutants of sign-off's draw with new bench
+cases or proofs, checks the history ring gate's read flag, and shortens the
+bench. **Its figures come from commit 4605c5c** (route-14: `make signoff
+SIGNOFF_ARGS='-j 8 --record'` from a clean checkout, in one piece, 2 h 43 min),
+with `signoff run --release` and `make handoff handoff-check` on the same
+database. The RTL, the flow and the layout are release 1.1's. The release
+is the commit that carries this README; releases 1.1 (330c8b7) and 1.0
+(102ca41) stay as they were.
+
+- Whole sign-off: **SIGNOFF OPEN**, 28 checks passed, open: parasitics on
+  its 'tool:' row, as in releases 1.0 and 1.1 (runs/signoff-route-14.rst).
+- Release bars: **SIGNOFF FAIL**, 29 checks passed, on the same parasitics
+  row alone (runs/release-1.2.rst).
+- Hand-off views: `make handoff`, then `make handoff-check
+  HANDOFF_DIR=build/handoff`, on route-14's database in its clone once
+  `make signoff` had ended: HANDOFF VIEWS PASSED and HANDOFF TIMING PASSED
+  in each mode at each corner, HANDOFF CHECK PASSED. No view is committed.
+- Every project check passes in the run but idle power, whose compile of
+  the bench failed (its new include files); at e2f8f51 `make idle-power`
+  passes on the same database: 4.7%, 1.485 of 31.714 mW (runs/route-14.rst).
+
+Each change against release 1.1, with figures before (route-13, 330c8b7)
+and after (route-14, 4605c5c):
+
+| change | commits | release 1.1 (route-13) | release 1.2 (route-14) |
+|---|---|---|---|
+| the interface specification gives the clk edge at which a host write lands against a chip reset, the working banks through both resets, and when the core reset can meet what | ed9fb24, 56eccee, 4605c5c | outcomes unsaid | specified and checked by the new runs |
+| `+test=midreset`: chip and core resets in the middle of host writes and reads, passes, TDM frames, converter words and a clear; a host write swept against the chip reset by clk cycle | 56eccee | mutant 18 survives | mutant 18 caught (midreset) |
+| `+test=keep`: a hop cut by either reset in its inverse passes, twiddle and gain words rewritten, then a program that reads the kept buffer; a window whose last taps are not zero (case `gates`) | c4473c2 | mutants 26, 94 and 99 survive; no case needs `hist_read_q` | all three caught (keep); the gate enable without `hist_read_q` fails keep |
+| proofs that a mutant changes no output: gain write-through (21), bank 2's read hit (106), a multiplier unit's load (93, both units), in `make test` | 7df9a9f, 5744540 | reasoning only | each proof passes, and each fails on a nearby mutant |
+| scratch runs: the bench on copies with one edit, for every term of the ring, sample, status and access gate enables and each survivor (runs/scratch-runs.rst) | c0f0f35 | on release 1.1's bench 3 of 22 terms seen by no run (`hist_read_q`, the status gate's `mem_req_q`, the access gate's `reset_open_q`) and every survivor missed | 20 terms caught by a run; `mem_req_q` and `reset_open_q` proved to change no output (`make mutant-proof-status-mem-req`, `make mutant-proof-access-reset-open`) |
+| each run loads only the words that its hops read; faster strobes in progmute and tones; one stream per reset in resets; shorter bit-clock stretches in tdm | e3b1f15 | 10 runs, 77.1 ms simulated | 12 runs, 66.0 ms simulated for the first 11 |
+| mutants killed (sign-off's draw, the same 50 mutants) | all of the above | 90% overall (27 of 30), 75% of control mutants (15 of 20) | 96.7% overall (29 of 30), 85% of control mutants (17 of 20) |
+| survivors of sign-off's draw | all of the above | 18, 21, 26, 93, 94, 99, 106, 108 | 21, 93, 106, 108, each proved to change no output by a project proof |
+| coverage (sign-off) | | 99.2% of lines, 98.4% of branches | 99.2% of lines, 98.4% of branches |
+| bench run time (sign-off's RTL simulation figure; gate simulation and mutants checks) | | 34.7 s; 590 s and 1,374 s | 35.6 s (12 runs); 619 s and 1,250 s |
+| the idle-power check compiles the bench with its include folders from design.json | e2f8f51 | bench in two files | route-14's run failed at this compile (status 2); at e2f8f51 it passes with route-13's figures (4.7%) |
+| layout figures | none | route-13 | unchanged: the same routed base (sha1 a99d3c1c...), ECO rounds with the same checks (setup +0.165, hold +0.103 ns in round 2) |
+
 ## What is closed and what is open
 
-Closed for release 1.1 (figures from route-13 at 330c8b7): the
-specification, the interface specification, the pad order, the integration
-notes with the analog pads' protection, the results and the review table
-(doc/); the bit-exact reference model and its cases; the full RTL at
-`NUM_CMUL` = 2, frozen at 531f7c9, with clock gates for the history and
-overlap-add SRAMs and the ungated branch's event registers; the
-self-checking bench (locked), with a run for `CTRL.run` set again while a
-hop runs; coverage and mutants in CI; the converter's LEF and Liberty; the
-constraints of the func, shift and capture modes; the flow from synthesis to
-a routed, sealed and filled GDS (pad ring placed from one pad table, macro
-placement with a blocked gap between banks 2 and 3 and a blocked channel
-between the twiddle and gain SRAMs, power grid, pad registers, each complex
-multiplier placed in a region of its own, clock tree with a buffer per SRAM
-clock pin, each branch split at the bank row, and a branch of its own for
-the ungated branch's pad registers, four stitched scan chains, the analog
-terminals and converter supplies on their own Metal3 routes, the post-route
-ECO in rounds with sign-off's extraction, one corner a session for generated
-clocks and round checks, the project's metal fill with a band round the
-converter's outline and the fill over the outline in a cell of its own,
-`afe_fill`); the clock wire report; the floorplan and pad-order check, the
-four-state reset check, the scan shift simulation, idle power with its
-breakdown by branch and unit, the current-limit, capture-timing and
-analog-parasitics scripts; the hand-off views and their read-back check;
-setup, hold, the electrical limits, the clock checks, drc, LVS and every
-other sign-off check but the 'tool:' row, at every corner and mode, in one
-`make signoff` from a clean checkout (route-13). CI (`.ci/run`) passed on a
-clean clone of 1472617 with an empty HOME in 18 minutes; the commits after
-it change only documents and records.
+Closed for release 1.2 (figures from route-14 at 4605c5c): the
+specification, the interface specification (now also the clk edge at which a
+host write lands against a chip reset, the working banks through both
+resets, and when the core reset can meet what), the pad order, the
+integration notes with the analog pads' protection, the results and the
+review table with each surviving mutant's case or proof (doc/); the
+bit-exact reference model, with a hop cut by a reset, and its cases; the
+full RTL at `NUM_CMUL` = 2, frozen at 531f7c9; the self-checking bench with
+twelve runs, among them `+test=midreset` (chip and core resets in the middle
+of every activity) and `+test=keep` (the working banks through a reset, and
+the ring gates' read flags); the mutant proofs (`make mutant-proof-*`) and
+the scratch runs of the bench against one-line changes (runs/scratch-runs.rst);
+coverage and mutants in CI; the converter's LEF and Liberty; the constraints
+of the func, shift and capture modes; the flow from synthesis to a routed,
+sealed and filled GDS (pad ring placed from one pad table, macro placement
+with a blocked gap between banks 2 and 3 and a blocked channel between the
+twiddle and gain SRAMs, power grid, pad registers, each complex multiplier
+placed in a region of its own, clock tree with a buffer per SRAM clock pin,
+each branch split at the bank row, and a branch of its own for the ungated
+branch's pad registers, four stitched scan chains, the analog terminals and
+converter supplies on their own Metal3 routes, the post-route ECO in rounds
+with sign-off's extraction, one corner a session for generated clocks and
+round checks, the project's metal fill with a band round the converter's
+outline and the fill over the outline in a cell of its own, `afe_fill`); the
+clock wire report; the floorplan and pad-order check, the four-state reset
+check, the scan shift simulation, idle power with its breakdown by branch
+and unit, the current-limit, capture-timing and analog-parasitics scripts;
+the hand-off views and their read-back check; setup, hold, the electrical
+limits, the clock checks, drc, LVS and every other sign-off check but the
+'tool:' row, at every corner and mode, in one `make signoff` from a clean
+checkout (route-14), with the idle-power check rerun at e2f8f51. CI
+(`.ci/run`) passed on a clean clone of e2f8f51 with an empty HOME in 17
+minutes; the commits after it change only documents and records.
 
 Open:
 
@@ -232,32 +289,33 @@ Open:
   cells and that have no wire (the digital pads), but each analog net has a
   wire to the converter, so its cover-cell pin is counted. The pending row
   starts with 'tool:'; tried again with sign-off 1.6d on route-9, route-10,
-  route-11 and route-13, with the same result. `make analog-spef` stands in
-  and passes. This keeps sign-off at SIGNOFF OPEN and the release bars at
-  SIGNOFF FAIL: the design is not signed off.
+  route-11, route-13 and route-14, with the same result. `make analog-spef`
+  stands in and passes. This keeps sign-off at SIGNOFF OPEN and the release
+  bars at SIGNOFF FAIL: the design is not signed off.
+- Route-14's `make signoff` ended with status 2: its idle-power check could
+  not compile the bench, whose new cases sit in include files that the
+  check's Verilator command did not search. Commit e2f8f51 mends the check,
+  and `make idle-power` at e2f8f51 on route-14's database passes (4.7%). No
+  `make signoff` has run in one piece at e2f8f51.
+- Sign-off's own mutant analysis still counts 21, 93, 106 and 108 as
+  survivors, since it does not read the project's proofs. Each is proved
+  to change no output: `make mutant-proof-gain-write-through` (21),
+  `make mutant-proof-cmul-load` (93, both multiplier units, since sign-off's
+  text names `op_valid_q[0]` and its netlist mutates the register that the
+  source calls `op_valid_q[1]`), `make mutant-proof-bank-read-hit` (106) and
+  `make mutant-proof-drain` (108). The proofs cut the multipliers' carry-save
+  trees out as functions that give equal rows for equal operands, and model
+  the latch clock gates as enables with `scan_en` at 0; the comments in each
+  miter give the reason. The proofs of 106 and of the status gate's
+  `mem_req_q` term rest on assumptions that other proofs of the same target
+  prove, partly in a cycle of proofs that each depend only on earlier
+  clock edges.
 - The clock wire goal of release 1.1 (at most 10% beyond the nets' boxes) is
-  missed: 13.3% in route-13, against 32.8% in release 1.0, after the four
-  trials described under Release 1.1.
-- Surviving mutants of sign-off's draw in route-13: the host memory port's
-  `men_q` never reset (18), the gain memory's read enable during writes
-  (21), the butterfly's `valid_q` never reset (26, 94), `op_valid_q[0]`
-  stuck at 1 (93), bank port 0's `wr_men_q` never reset (99) and bank 2's
-  read hit forced (106). Six of them are release 1.0's survivors (21, 25,
-  93, 94, 99, 107 there), with reasons from reading the RTL that no tool has
-  checked and no test that catches them. 18 is new in the draw, which the
-  RTL changes renumbered; the bench does not see that mutant on release
-  1.0's RTL either. The sequencer's drain case match stuck at 1 for the
-  block exponent (108) is proved to change no output (`make
-  mutant-proof-drain`). Bit 7 of the saturation test's operand is proved
-  equivalent by `make mutant-proofs`. The bench is locked, so these wait for
-  a release after 1.1.
-- The history ring gate's read flag is not checked by the bench: without it
-  the last history read of each window pass is lost, but every case's window
-  has tap 511 at zero, so no output changes. A mutant on that term would
-  survive if drawn.
-- The bench's runs are near the 40 s that sign-off advises for gate
-  simulation and mutants: sign-off's RTL simulation figure is 34.7 s in
-  route-13 (37.4 s in route-11).
+  missed: 13.3% in route-13 and route-14 (the same layout), against 32.8% in
+  release 1.0, after the four trials described under Release 1.1.
+- The bench's RTL simulation figure, 35.6 s in route-14, is under the 40 s
+  that sign-off advises, with 4.4 s left for later runs; the twelve runs are
+  sign-off's limit, so a later case must join an existing run.
 - Weaknesses found on the way:
   - Setup before the ECO is worse than in release 1.0 (-0.76 ns against
     -0.26 ns in the flow's report): placement repair buffers sit just below
@@ -278,6 +336,18 @@ Open:
     layout with a stand-in converter merged (the kit's fill-rule tables gave
     0 markers against 1,408); in route-13 sign-off's drc, with the converter
     a black box, passes.
+  - Some outcomes stay unspecified, and the cases accept either: whether a
+    converter strobe that meets a reset gives a zero receiver word or none,
+    and the sticky bits of ``STATUS`` after a core reset, which
+    ``test=midreset`` masks.
+  - The keep case rewrites 8 twiddle and 8 gain words after each reset, not
+    the whole memories, to stay within the run-time advice; that is enough to
+    run the datapath clock while the sequencer is halted.
+  - Which alignment of the reset exposes a mutant in the keep case depends
+    on the phase of the butterflies: mutant 99 was seen to fail at 800
+    cycles for the core reset and at 799 for the chip reset, and 26 and 94
+    first fail at 799 for the core reset. The case keeps both alignments of
+    each reset for that reason.
   - The `duplicates` tool lists three small repeated blocks that are left as
     they are: the reading of flow/pads.tsv in pad_ring.tcl and
     check_floorplan.tcl, the constraint and parasitics set-up shared by
@@ -287,7 +357,9 @@ Open:
     release 1.0 it also lists the two driver walks in the idle-power unit
     breakdown (scripts/idle_power.tcl, one spreads a unit from named cells,
     the other takes it from an assigned driver) and the two ring gates'
-    instances and read flags in `wola_core`, left as they are.
+    instances and read flags in `wola_core`, left as they are. Release 1.2
+    adds the mutant proofs' miters, whose port lists repeat those of the
+    units they instantiate.
 
 ## Using the repository
 
@@ -297,8 +369,10 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-test, the multiplier's unit test, the saturation-bit proof, the analog-parasitics check's self-test, then `signoff run --only lock,design,bench,coverage,mutants` (the test command) |
+| `make test` | model self-test, the multiplier's unit test, the saturation-bit proof, the mutant proofs of the gain write-through, the multiplier units' load, bank 2's read hit and the access gate's reset term (about five minutes), the analog-parasitics check's self-test, then `signoff run --only lock,design,bench,coverage,mutants` (the test command) |
 | `make mutant-proof-drain` | the proof that the sequencer's drain-exponent mutant changes no output (SymbiYosys, about ten minutes; outside `make test`) |
+| `make mutant-proof-status-mem-req` | the seven proofs that the status gate's enable without `mem_req_q` changes no output (about three and a half minutes; outside `make test`) |
+| `make scratch-runs` | the bench on copies of the repository with one edit each from tests/scratch_edits.tsv, gate enable terms and mutants, with the runs that fail (about 17 minutes at `SCRATCH_ARGS="-j 3"`) |
 | `make cases` | rewrites tests/cases from the reference model |
 | `make place`, `make route`, `make finish` | the flow with OpenROAD-flow-scripts, into build/flow (variant `base`) |
 | `make datapath-image` | the placed datapath, each complex multiplier in its own colour |
