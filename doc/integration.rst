@@ -415,11 +415,11 @@ parasitics. The timing models give the four supply pins (``VDD``, ``VSS``,
 Not signed off
 ~~~~~~~~~~~~~~
 
-The design is not signed off. Run route-14, one ``make signoff`` from a
-clean checkout of commit 4605c5c (release 1.2, with the layout of release
+The design is not signed off. Run route-15, one ``make signoff`` from a
+clean checkout of commit d4e7362 (release 1.2, with the layout of release
 1.1), ended SIGNOFF OPEN with one item open, and ``signoff run --release``
 on the same database ended SIGNOFF FAIL on that item alone, since the release
-bars admit no open item; the results document holds route-14's figures
+bars admit no open item; the results document holds route-15's figures
 (release 1.0's run, route-11 at ee451b1, and release 1.1's, route-13 at
 330c8b7, ended the same way):
 
@@ -430,7 +430,7 @@ bars admit no open item; the results document holds route-14's figures
      - figure
      - reason
    * - parasitics of the analog terminal nets
-     - 8 loaded nets without the pin of the bond pad's cover cell, at every corner (route-9, route-10, route-11, route-13 and route-14)
+     - 8 loaded nets without the pin of the bond pad's cover cell, at every corner (route-9, route-10, route-11, route-13, route-14 and route-15)
      - sign-off's check counts the cover cell's pin, which joins the pad by abutment and lies on no wire, on each net that has a wire; the nets are checked by the project's own script instead (``make analog-spef``), which passes the port, the pad pin and the converter pin of all eight at every corner
 
 The SRAMs and pad cells are the kit's and the converter is a black box, so DRC

@@ -20,3 +20,4 @@ grt-4,global route from route-12's placement (TDM bit clock split too),not read,
 grt-5,"global route from route-12's placement (CTS_CLUSTER_SIZE 4, against 8)",-0.40 (global route; route-12 -0.06),-1.76,+0.050 (global route),0,not run,1698590 um2 design area (route-12 1685130),"330c8b7 with CTS_CLUSTER_SIZE=4; not kept: clock guides 10.6% beyond their boxes (13.9 of 131.6 mm; route-12 12.5% of 121.9 mm), setup 0.34 ns worse"
 route-13,whole sign-off in one make signoff from a clean checkout (ECO round 2 kept),-0.76 (base; flow); -1.511 (ECO round 1 check); +0.165 (sign-off func slow),-10.30; -49.07; 0,+0.106 (sign-off fast); +0.077 (capture fast),0,0 (drc passes),637860 um2 of cells (53.9% of the core with macros),330c8b7; SIGNOFF OPEN (28 passed; parasitics open on its tool row); clock wire 13.3% beyond boxes; idle 4.7% (1.485 of 31.714 mW); 45175 placed cells; ECO added 111 delay cells
 route-14,whole sign-off in one make signoff from a clean checkout (ECO round 2 kept); make ended with status 2 at the idle-power check's bench compile,-0.76 (base; flow); -1.511 (ECO round 1 check); +0.165 (sign-off func slow),-10.30; -49.07; 0,+0.106 (sign-off fast); +0.077 (capture fast),0,0 (drc passes),637860 um2 of cells (53.9% of the core with macros),"4605c5c; routed base equal to route-13's (5_2_route.odb sha1 a99d3c1c); SIGNOFF OPEN (28 passed; parasitics open on its tool row); mutants 96.7% / 85% of control; 12 bench runs, 35.6 s; idle power rerun at e2f8f51: 4.7% (1.485 of 31.714 mW); release bars SIGNOFF FAIL on the tool row alone"
+route-15,whole sign-off in one make signoff from a clean checkout (ECO round 2 kept); make ended with status 0,-0.76 (base; flow); -1.511 (ECO round 1 check); +0.165 (sign-off func slow),-10.30; -49.07; 0,+0.106 (sign-off fast); +0.077 (capture fast),0,0 (drc passes),637860 um2 of cells (53.9% of the core with macros),"d4e7362; routed base and final ECO database equal to route-14's (5_2_route.odb sha1 a99d3c1c; 6_final.odb sha1 edc8bd95); SIGNOFF OPEN (28 passed; parasitics open on its tool row); mutants 96.7% / 85% of control; 12 bench runs, 22.5 s (route-14 35.6 s, the same bench); idle power 4.7% (1.485 of 31.714 mW); every project check passed; release bars SIGNOFF FAIL on the tool row alone (29 passed, record 20 of 20); HANDOFF CHECK PASSED"

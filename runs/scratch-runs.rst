@@ -162,4 +162,5 @@ An edit that drops the reset of all ten ``valid_q`` stages at once, broader
 than either mutant and not in the list, also fails keep and minreset.
 
 Not run: gate simulation of the edited copies, and sign-off's own mutant draw
-on them. Sign-off's draw on the release 1.2 bench is in runs/route-14.rst.
+on them. Sign-off's draw on the release 1.2 bench is in runs/route-14.rst and
+runs/route-15.rst.

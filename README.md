@@ -13,33 +13,30 @@ cells.
 
 ![routed chip](runs/layout.png)
 
-The picture is the routed chip of run route-14 after the post-route ECO, as
-the flow's final report draws it; its layout equals route-13's.
+The picture is the routed chip of run route-15 after the post-route ECO, as
+the flow's final report draws it; its layout equals route-13's and
+route-14's.
 
 **The design is not signed off.** The targets table gives the figures of
-release 1.2, from run **route-14**: `make signoff SIGNOFF_ARGS='-j 8
---record'` in one piece, in a clean clone of commit 4605c5c with an empty
+release 1.2, from run **route-15**: `make signoff SIGNOFF_ARGS='-j 8
+--record'` in one piece, in a clean clone of commit d4e7362 with an empty
 build folder and a HOME of its own: synthesis to the routed database, the
 ECO's two rounds, the seal and fill, the whole sign-off and every project
-check (runs/route-14.rst, runs/signoff-route-14.rst). Sign-off ended
-**SIGNOFF OPEN**: 28 checks pass and the only open check is parasitics, on
-its 'tool:' row (the bond pad pin of the eight analog terminal nets, below).
-Every project check passes but idle power, which could not compile the bench
-in that run, so `make` ended with status 2 (below). Commit e2f8f51 mends the
-idle-power check, and `make idle-power` at e2f8f51 passes on route-14's
-database with route-13's figures. The other commits after 4605c5c change
-documents, records and the mutant proofs (tests/mutant_proofs and their
-targets in the Makefile); none of them changes the RTL, the bench, the flow
-or the recipe of `make signoff`.
+check (runs/route-15.rst, runs/signoff-route-15.rst). `make` ended with
+status 0. Sign-off ended **SIGNOFF OPEN**: 28 checks pass and the only open
+check is parasitics, on its 'tool:' row (the bond pad pin of the eight
+analog terminal nets, below). Every project check passes. The commits after
+d4e7362 change only documents and records.
 
-`signoff run signoff/wola_chip.toml --release` on route-14's database ends
+`signoff run signoff/wola_chip.toml --release` on route-15's database ends
 **SIGNOFF FAIL**, 29 checks passed, on the same parasitics row alone, since
 the release bars admit no open row (runs/release-1.2.rst).
 
 Release 1.2 changes the bench, the cases and the proofs, not the design: its
-RTL and flow are those of release 1.1, and route-14's routed base is the same
-database as route-13's (sha1 a99d3c1c95a89510b5d0f46b09d49942bd7839dc of
-5_2_route.odb in both runs), so every layout figure of release 1.1 stands.
+RTL and flow are those of release 1.1, and route-15's routed base is the same
+database as route-13's and route-14's (sha1
+a99d3c1c95a89510b5d0f46b09d49942bd7839dc of 5_2_route.odb in all three
+runs), so every layout figure of release 1.1 stands.
 Release 1.1 is commit 330c8b7 (route-13) and release 1.0 is commit 102ca41
 (figures from route-11 at ee451b1); each still builds its figures from its
 own checkout (see Release 1.0 and Release 1.1 below).
@@ -60,36 +57,36 @@ a report, a review finding or a failing test.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 (`bench_hop_cycles`) | route-14 sign-off, 4605c5c |
-| bench runs on the RTL | all pass | bench passes, 17 of 17 items: 12 runs, `+test=midreset` and `+test=keep` among them; 35.6 s of RTL simulation (sign-off advises under 40 s) | route-14 sign-off, 4605c5c |
-| coverage | 90% of lines and branches | coverage passes, 3 of 3 items (99.2% of lines, 98.4% of branches) | route-14 sign-off, 4605c5c |
-| mutants | as the lock's bars | mutants pass, 2 of 2 items (96.7% killed, 85% of control mutants); the four survivors (21, 93, 106, 108) are each proved to change no output by a project proof (Release 1.2) | route-14 sign-off, 4605c5c |
-| gate simulation, equivalence, RTL match, crossings, structure | pass | gate simulation 24 of 24 (the twelve runs on both netlists), equivalence 6 of 6, RTL match 7 of 7, crossings 16 of 16, structure 6 of 6 | route-14 sign-off, 4605c5c |
-| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.165 ns (func; `u_cmul.re_negative_q[3]` to `u_cmul.sum_im_q[13]` in complex multiplier 0); shift +4.35 ns | route-14 sign-off, 4605c5c |
-| hold, every corner and mode | >= 0 | +0.106 ns at the fast corner (func and shift); +0.233 ns slow, +0.147 ns typical | route-14 sign-off, 4605c5c |
-| slew, capacitance, fanout | Liberty's and the SDC's | electrical passes, 19 of 19 items, at every corner and mode | route-14 sign-off, 4605c5c |
-| clock-pin slew at the typical corner, port skew | 150 ps; 300 ps of the mean | clocks pass (19 of 19 items; sign-off's clock slew figure 106 ps); eight registers listed as clocked apart (three falling-edge, five on the pad branch) | route-14 sign-off, 4605c5c |
-| port budgets, constraints and exceptions | as the limits | sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3, corners 12 of 12 | route-14 sign-off, 4605c5c |
-| parasitics of every loaded net | all | the eight analog terminal nets reported partly annotated, each without its bond pad cover cell's pin (the 'tool:' item, open); `make analog-spef` stands in and passes: the port, pad and converter pins of all eight at every corner | route-14 sign-off, 4605c5c |
-| utilization | 53% | 51.8% at placement; 53.9% of the core with macros at the end (sign-off's figure) | route-14 (`make check-floorplan`; sign-off), 4605c5c |
-| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2, core 1,770 um | route-14 (`make check-floorplan`), 4605c5c |
-| global-route overflow, router markers, antennas | 0 | overflow 0 in the base's and both ECO rounds' global routes; 0 router markers; antenna passes | route-14 sign-off, 4605c5c |
-| routing (opens, shorts), LVS | clean | routing 6 of 6, LVS 27 of 27 (with the `afe_fill` cell) | route-14 sign-off, 4605c5c |
-| DRC (KLayout, main, density and extra rules) | clean | drc passes, 3 of 3 items, 0 violations (818 bond-pad markers inside black boxes, which sign-off does not count) | route-14 sign-off, 4605c5c |
-| static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.42% (5.05 mV), VSS 0.35% (4.26 mV); the converter's avss 0.56% (sign-off) | route-14 sign-off, 4605c5c |
-| current per grid segment | technology LEF's DC limits | pass (worst: a Metal1 VDD rail at 34.2% of its limit) | route-14 (`make ir-limits`), 4605c5c |
-| full-load power (sign-off workload, typical) | recorded | 136.8 mW in all, of which 98.1 mW in the pads, 13.8 mW clock, 7.6 mW in the SRAMs and 1.2 mW leakage (sign-off's figures) | route-14 sign-off, 4605c5c |
-| idle power | at most 15% of full load (release 1.1 goal: 12%, with full load at most 37.38 mW) | 4.7% (1.485 of 31.714 mW of standard-cell power); release 1.0: 14.9% (5.586 of 37.383 mW) | route-14's database (`make idle-power` at e2f8f51), equal to route-13 |
-| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 13.3% (16,446 of 123,835 um, after the ECO); release 1.0: 32.8% (52,586 of 160,300 um); goal not met | route-14 (flow's final report, clock_wire.rpt, equal to route-13's), 4605c5c |
-| scan shift, four chains | pass | pass: 881 flops in each chain at 50 ns | route-14 (`make scan-shift`), 4605c5c |
-| four-state reset check | no unknown control output | passes on the RTL and the routed netlist | route-14 (`make xcheck`), 4605c5c |
-| capture-mode timing | >= 0 | setup +4.32 ns and hold +0.199 ns at the slow corner; setup +10.22 ns and hold +0.077 ns at the fast corner | route-14 (`make capture-timing`), 4605c5c |
-| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | size check passes (2 of 2, at most 62,000 core cells); 33,786 logic cells and 45,175 placed cells at the end; 42,615 cells in synthesis | route-14 sign-off, 4605c5c |
+| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 (`bench_hop_cycles`) | route-15 sign-off, d4e7362 |
+| bench runs on the RTL | all pass | bench passes, 17 of 17 items: 12 runs, `+test=midreset` and `+test=keep` among them; 22.5 s of RTL simulation (sign-off advises under 40 s; 35.6 s in route-14 with the same bench, a wall-clock figure) | route-15 sign-off, d4e7362 |
+| coverage | 90% of lines and branches | coverage passes, 3 of 3 items (99.2% of lines, 98.4% of branches) | route-15 sign-off, d4e7362 |
+| mutants | as the lock's bars | mutants pass, 2 of 2 items (96.7% killed, 85% of control mutants); the four survivors (21, 93, 106, 108) are each proved to change no output by a project proof (Release 1.2) | route-15 sign-off, d4e7362 |
+| gate simulation, equivalence, RTL match, crossings, structure | pass | gate simulation 24 of 24 (the twelve runs on both netlists), equivalence 6 of 6, RTL match 7 of 7, crossings 16 of 16, structure 6 of 6 | route-15 sign-off, d4e7362 |
+| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.165 ns (func; `u_cmul.re_negative_q[3]` to `u_cmul.sum_im_q[13]` in complex multiplier 0); shift +4.35 ns | route-15 sign-off, d4e7362 |
+| hold, every corner and mode | >= 0 | +0.106 ns at the fast corner (func and shift); +0.233 ns slow, +0.147 ns typical | route-15 sign-off, d4e7362 |
+| slew, capacitance, fanout | Liberty's and the SDC's | electrical passes, 19 of 19 items, at every corner and mode | route-15 sign-off, d4e7362 |
+| clock-pin slew at the typical corner, port skew | 150 ps; 300 ps of the mean | clocks pass (19 of 19 items; sign-off's clock slew figure 106 ps); eight registers listed as clocked apart (three falling-edge, five on the pad branch) | route-15 sign-off, d4e7362 |
+| port budgets, constraints and exceptions | as the limits | sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3, corners 12 of 12 | route-15 sign-off, d4e7362 |
+| parasitics of every loaded net | all | the eight analog terminal nets reported partly annotated, each without its bond pad cover cell's pin (the 'tool:' item, open); `make analog-spef` stands in and passes: the port, pad and converter pins of all eight at every corner | route-15 sign-off, d4e7362 |
+| utilization | 53% | 51.8% at placement; 53.9% of the core with macros at the end (sign-off's figure) | route-15 (`make check-floorplan`; sign-off), d4e7362 |
+| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2, core 1,770 um | route-15 (`make check-floorplan`), d4e7362 |
+| global-route overflow, router markers, antennas | 0 | overflow 0 in the base's and both ECO rounds' global routes; 0 router markers; antenna passes | route-15 sign-off, d4e7362 |
+| routing (opens, shorts), LVS | clean | routing 6 of 6, LVS 27 of 27 (with the `afe_fill` cell) | route-15 sign-off, d4e7362 |
+| DRC (KLayout, main, density and extra rules) | clean | drc passes, 3 of 3 items, 0 violations (818 bond-pad markers inside black boxes, which sign-off does not count) | route-15 sign-off, d4e7362 |
+| static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.42% (5.05 mV), VSS 0.35% (4.26 mV); the converter's avss 0.56% (sign-off) | route-15 sign-off, d4e7362 |
+| current per grid segment | technology LEF's DC limits | pass (worst: a Metal1 VDD rail at 34.2% of its limit) | route-15 (`make ir-limits`), d4e7362 |
+| full-load power (sign-off workload, typical) | recorded | 136.8 mW in all, of which 98.1 mW in the pads, 13.8 mW clock, 7.6 mW in the SRAMs and 1.2 mW leakage (sign-off's figures) | route-15 sign-off, d4e7362 |
+| idle power | at most 15% of full load (release 1.1 goal: 12%, with full load at most 37.38 mW) | 4.7% (1.485 of 31.714 mW of standard-cell power); release 1.0: 14.9% (5.586 of 37.383 mW) | route-15 (`make idle-power`), d4e7362; equal to route-13's |
+| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 13.3% (16,446 of 123,835 um, after the ECO); release 1.0: 32.8% (52,586 of 160,300 um); goal not met | route-15 (flow's final report, clock_wire.rpt, equal to route-13's), d4e7362 |
+| scan shift, four chains | pass | pass: 881 flops in each chain at 50 ns | route-15 (`make scan-shift`), d4e7362 |
+| four-state reset check | no unknown control output | passes on the RTL and the routed netlist | route-15 (`make xcheck`), d4e7362 |
+| capture-mode timing | >= 0 | setup +4.32 ns and hold +0.199 ns at the slow corner; setup +10.22 ns and hold +0.077 ns at the fast corner | route-15 (`make capture-timing`), d4e7362 |
+| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | size check passes (2 of 2, at most 62,000 core cells); 33,786 logic cells and 45,175 placed cells at the end; 42,615 cells in synthesis | route-15 sign-off, d4e7362 |
 
 Figures rest on the SRAMs' and the converter's abstract views; the
 converter's supply current (1 mA) is an estimate of its views. The flow's
 own figures use its nominal extraction, so they are estimates; sign-off
-extracts its own. doc/results.rst holds route-14's whole sign-off, by mode
+extracts its own. doc/results.rst holds route-15's whole sign-off, by mode
 and corner.
 
 ## Release 1.0
@@ -206,29 +203,36 @@ compete with about 340 signal nets for the gap.
 
 Release 1.2 answers the surviving mutants of sign-off's draw with new bench
 cases or proofs, checks the history ring gate's read flag, and shortens the
-bench. **Its figures come from commit 4605c5c** (route-14: `make signoff
-SIGNOFF_ARGS='-j 8 --record'` from a clean checkout, in one piece, 2 h 43 min),
-with `signoff run --release` and `make handoff handoff-check` on the same
-database. The RTL, the flow and the layout are release 1.1's. The release
-is the commit that carries this README; releases 1.1 (330c8b7) and 1.0
-(102ca41) stay as they were.
+bench. **Its figures come from commit d4e7362** (route-15: `make signoff
+SIGNOFF_ARGS='-j 8 --record'` from a clean checkout, in one piece, 2 h 02
+min, status 0), with `signoff run --release` and `make handoff
+handoff-check` on the same database. The RTL, the flow and the layout are
+release 1.1's. The release is the commit that carries this README; releases
+1.1 (330c8b7) and 1.0 (102ca41) stay as they were.
 
 - Whole sign-off: **SIGNOFF OPEN**, 28 checks passed, open: parasitics on
-  its 'tool:' row, as in releases 1.0 and 1.1 (runs/signoff-route-14.rst).
+  its 'tool:' row, as in releases 1.0 and 1.1 (runs/signoff-route-15.rst).
 - Release bars: **SIGNOFF FAIL**, 29 checks passed, on the same parasitics
   row alone (runs/release-1.2.rst).
 - Hand-off views: `make handoff`, then `make handoff-check
-  HANDOFF_DIR=build/handoff`, on route-14's database in its clone once
+  HANDOFF_DIR=build/handoff`, on route-15's database in its clone once
   `make signoff` had ended: HANDOFF VIEWS PASSED and HANDOFF TIMING PASSED
   in each mode at each corner, HANDOFF CHECK PASSED. No view is committed.
-- Every project check passes in the run but idle power, whose compile of
-  the bench failed (its new include files); at e2f8f51 `make idle-power`
-  passes on the same database: 4.7%, 1.485 of 31.714 mW (runs/route-14.rst).
+- Every project check passes in the run, idle power among them: 4.7%,
+  1.485 of 31.714 mW (runs/route-15.rst).
+- Route-14, the first whole run of release 1.2 (commit 4605c5c, 2 h 43 min),
+  gave the same figures but ended with status 2, since its idle-power check
+  could not compile the bench's new include files; commit e2f8f51 mended
+  the check, and route-15 is the run in one piece after it. Route-15's
+  final ECO database and netlist are route-14's to the byte, and every
+  sign-off figure is route-14's but the wall-clock times
+  (runs/signoff-route-15.rst).
 
 Each change against release 1.1, with figures before (route-13, 330c8b7)
-and after (route-14, 4605c5c):
+and after (route-14, 4605c5c, and route-15, d4e7362, which give the same
+figures but the run times):
 
-| change | commits | release 1.1 (route-13) | release 1.2 (route-14) |
+| change | commits | release 1.1 (route-13) | release 1.2 (route-14, route-15) |
 |---|---|---|---|
 | the interface specification gives the clk edge at which a host write lands against a chip reset, the working banks through both resets, and when the core reset can meet what | ed9fb24, 56eccee, 4605c5c | outcomes unsaid | specified and checked by the new runs |
 | `+test=midreset`: chip and core resets in the middle of host writes and reads, passes, TDM frames, converter words and a clear; a host write swept against the chip reset by clk cycle | 56eccee | mutant 18 survives | mutant 18 caught (midreset) |
@@ -239,13 +243,13 @@ and after (route-14, 4605c5c):
 | mutants killed (sign-off's draw, the same 50 mutants) | all of the above | 90% overall (27 of 30), 75% of control mutants (15 of 20) | 96.7% overall (29 of 30), 85% of control mutants (17 of 20) |
 | survivors of sign-off's draw | all of the above | 18, 21, 26, 93, 94, 99, 106, 108 | 21, 93, 106, 108, each proved to change no output by a project proof |
 | coverage (sign-off) | | 99.2% of lines, 98.4% of branches | 99.2% of lines, 98.4% of branches |
-| bench run time (sign-off's RTL simulation figure; gate simulation and mutants checks) | | 34.7 s; 590 s and 1,374 s | 35.6 s (12 runs); 619 s and 1,250 s |
-| the idle-power check compiles the bench with its include folders from design.json | e2f8f51 | bench in two files | route-14's run failed at this compile (status 2); at e2f8f51 it passes with route-13's figures (4.7%) |
+| bench run time (sign-off's RTL simulation figure; gate simulation and mutants checks; wall-clock figures) | | 34.7 s; 590 s and 1,374 s | route-14: 35.6 s (12 runs); 619 s and 1,250 s. Route-15, with the same bench and no other job of the project beside it: 22.5 s; 417 s and 852 s |
+| the idle-power check compiles the bench with its include folders from design.json | e2f8f51 | bench in two files | route-14's run failed at this compile (status 2); in route-15 it passes with route-13's figures (4.7%) |
 | layout figures | none | route-13 | unchanged: the same routed base (sha1 a99d3c1c...), ECO rounds with the same checks (setup +0.165, hold +0.103 ns in round 2) |
 
 ## What is closed and what is open
 
-Closed for release 1.2 (figures from route-14 at 4605c5c): the
+Closed for release 1.2 (figures from route-15 at d4e7362): the
 specification, the interface specification (now also the clk edge at which a
 host write lands against a chip reset, the working banks through both
 resets, and when the core reset can meet what), the pad order, the
@@ -275,7 +279,7 @@ and unit, the current-limit, capture-timing and analog-parasitics scripts;
 the hand-off views and their read-back check; setup, hold, the electrical
 limits, the clock checks, drc, LVS and every other sign-off check but the
 'tool:' row, at every corner and mode, in one `make signoff` from a clean
-checkout (route-14), with the idle-power check rerun at e2f8f51. CI
+checkout (route-15, status 0). CI
 (`.ci/run`) passed on a clean clone of e2f8f51 with an empty HOME in 17
 minutes; the commits after it change only documents and records.
 
@@ -289,14 +293,9 @@ Open:
   cells and that have no wire (the digital pads), but each analog net has a
   wire to the converter, so its cover-cell pin is counted. The pending row
   starts with 'tool:'; tried again with sign-off 1.6d on route-9, route-10,
-  route-11, route-13 and route-14, with the same result. `make analog-spef`
+  route-11, route-13, route-14 and route-15, with the same result. `make analog-spef`
   stands in and passes. This keeps sign-off at SIGNOFF OPEN and the release
   bars at SIGNOFF FAIL: the design is not signed off.
-- Route-14's `make signoff` ended with status 2: its idle-power check could
-  not compile the bench, whose new cases sit in include files that the
-  check's Verilator command did not search. Commit e2f8f51 mends the check,
-  and `make idle-power` at e2f8f51 on route-14's database passes (4.7%). No
-  `make signoff` has run in one piece at e2f8f51.
 - Sign-off's own mutant analysis still counts 21, 93, 106 and 108 as
   survivors, since it does not read the project's proofs. Each is proved
   to change no output: `make mutant-proof-gain-write-through` (21),
@@ -311,11 +310,13 @@ Open:
   prove, partly in a cycle of proofs that each depend only on earlier
   clock edges.
 - The clock wire goal of release 1.1 (at most 10% beyond the nets' boxes) is
-  missed: 13.3% in route-13 and route-14 (the same layout), against 32.8% in
+  missed: 13.3% in route-13, route-14 and route-15 (the same layout), against 32.8% in
   release 1.0, after the four trials described under Release 1.1.
-- The bench's RTL simulation figure, 35.6 s in route-14, is under the 40 s
-  that sign-off advises, with 4.4 s left for later runs; the twelve runs are
-  sign-off's limit, so a later case must join an existing run.
+- The bench's RTL simulation figure is a wall-clock time: 35.6 s in
+  route-14 and 22.5 s in route-15, with the same bench. Judged by the
+  higher figure it is under the 40 s that sign-off advises with 4.4 s left
+  for later runs; the twelve runs are sign-off's limit, so a later case must
+  join an existing run.
 - Weaknesses found on the way:
   - Setup before the ECO is worse than in release 1.0 (-0.76 ns against
     -0.26 ns in the flow's report): placement repair buffers sit just below
