@@ -280,8 +280,8 @@ the hand-off views and their read-back check; setup, hold, the electrical
 limits, the clock checks, drc, LVS and every other sign-off check but the
 'tool:' row, at every corner and mode, in one `make signoff` from a clean
 checkout (route-15, status 0). CI
-(`.ci/run`) passed on a clean clone of e2f8f51 with an empty HOME in 17
-minutes; the commits after it change only documents and records.
+(`.ci/run`) passed on a clean clone of 0180f34 with an empty HOME in 14
+minutes; the commit after it changes only this line.
 
 Open:
 
