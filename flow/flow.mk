@@ -5,6 +5,10 @@ FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wola_chip/$(FLOW_VARIANT)
 ECO_VARIANT = eco
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wola_chip/$(ECO_VARIANT)
+# what make signoff and make handoff take: release 1.3's ECO (flow/padres.mk)
+RELEASE_VARIANT = padres
+RELEASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wola_chip/$(RELEASE_VARIANT)
+RELEASE_GDS = $(RELEASE_RESULTS)/6_final_sealed.gds
 
 FLOW_CORES ?= 8
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -153,34 +157,41 @@ $(FINAL_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/eco.t
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
+# seal and fill of a finished GDS ($(1)) into $(2), in the work folder $(3)
+define seal_and_fill
+mkdir -p $(3)
+$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(SEAL_SIDE) -rd height=$(SEAL_SIDE) \
+  -rd input=$(1) -rd output=$(3)/sealed.gds
+$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(3)/top_filled.gds \
+  -rd no_activ -rd no_metal $(3)/sealed.gds
+klayout -b -r $(WOLA_FLOW_DIR)/metal_fill.py -rd chip=$(3)/top_filled.gds -rd out=$(3)/metal_filled.gds \
+  -rd lef=$(WOLA_ROOT_DIR)/views/afe/afe.lef
+klayout -b -r $(WOLA_FLOW_DIR)/device_fill.py -rd mode=outline -rd chip=$(3)/sealed.gds \
+  -rd out=$(3)/outline.gds
+$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(3)/outline_filled.gds \
+  -rd no_metal -rd no_topmetal $(3)/outline.gds
+klayout -b -r $(WOLA_FLOW_DIR)/device_fill.py -rd mode=merge -rd chip=$(3)/metal_filled.gds \
+  -rd fill=$(3)/outline_filled.gds -rd out=$(3)/filled.gds
+klayout -b -r $(WOLA_FLOW_DIR)/converter_fill.py -rd chip=$(3)/filled.gds -rd out=$(2) \
+  -rd lef=$(WOLA_ROOT_DIR)/views/afe/afe.lef
+endef
+
 $(SEALED_GDS): $(FINAL_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/device_fill.py $(WOLA_FLOW_DIR)/metal_fill.py \
   $(WOLA_FLOW_DIR)/converter_fill.py
-	mkdir -p $(FILL_WORK)
-	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(SEAL_SIDE) -rd height=$(SEAL_SIDE) \
-	  -rd input=$< -rd output=$(FILL_WORK)/sealed.gds
-	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FILL_WORK)/top_filled.gds \
-	  -rd no_activ -rd no_metal $(FILL_WORK)/sealed.gds
-	klayout -b -r $(WOLA_FLOW_DIR)/metal_fill.py -rd chip=$(FILL_WORK)/top_filled.gds -rd out=$(FILL_WORK)/metal_filled.gds \
-	  -rd lef=$(WOLA_ROOT_DIR)/views/afe/afe.lef
-	klayout -b -r $(WOLA_FLOW_DIR)/device_fill.py -rd mode=outline -rd chip=$(FILL_WORK)/sealed.gds \
-	  -rd out=$(FILL_WORK)/outline.gds
-	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FILL_WORK)/outline_filled.gds \
-	  -rd no_metal -rd no_topmetal $(FILL_WORK)/outline.gds
-	klayout -b -r $(WOLA_FLOW_DIR)/device_fill.py -rd mode=merge -rd chip=$(FILL_WORK)/metal_filled.gds \
-	  -rd fill=$(FILL_WORK)/outline_filled.gds -rd out=$(FILL_WORK)/filled.gds
-	klayout -b -r $(WOLA_FLOW_DIR)/converter_fill.py -rd chip=$(FILL_WORK)/filled.gds -rd out=$@ \
-	  -rd lef=$(WOLA_ROOT_DIR)/views/afe/afe.lef
+	$(call seal_and_fill,$<,$@,$(FILL_WORK))
 
 # hand-off views: layout, abstract, netlist, and timing and parasitics at each
 # corner, with the constraints of each mode as the project keeps them
 HANDOFF = $(WOLA_ROOT_DIR)/build/handoff
-handoff: $(SEALED_GDS)
+handoff: $(RELEASE_GDS)
 	mkdir -p $(HANDOFF)
-	cp $(SEALED_GDS) $(HANDOFF)/wola_chip.gds
+	cp $(RELEASE_GDS) $(HANDOFF)/wola_chip.gds
 	for corner in typ slow fast; do \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(WOLA_ROOT_DIR)/constraints/func.sdc || exit 1; \
 	done
 	for mode in func shift capture; do \
 	  cp $(WOLA_ROOT_DIR)/constraints/$$mode.sdc $(HANDOFF)/wola_chip_$$mode.sdc; \
 	done
+
+include $(WOLA_FLOW_DIR)/padres.mk
