@@ -1,26 +1,33 @@
 #!/usr/bin/env python3
-"""Stand-in check for the parasitics of the eight analog terminal nets.
+"""Stand-in check for the parasitics of the analog terminal nets.
 
-Sign-off's extraction leaves the bond pad's pin out of each of these nets (its
-SPEF writer drops the pin even where the wire names it), so sign-off reports
-them partly annotated. This check reads the SPEF files that sign-off wrote and
-the final netlist, and passes a net only if every pin of the net in the
-netlist other than a bond pad's is in the net's extracted network, the port
-included, and the network's resistors join them all. It prints the bond pad
-pins that the network lacks.
+Sign-off's extraction leaves the bond pad's pin out of each analog port's net
+(its SPEF writer drops the pin even where the wire names it), so sign-off
+reports those nets partly annotated. This check reads the SPEF files that
+sign-off wrote and the final netlist. The analog terminal nets are those on
+the converter's eight analog pins and on the pad pins of their pads: eight
+nets while each terminal joins its pad's `pad`, twelve once the microphone
+inputs join `padres` by nets of their own. A net passes only if every pin of
+the net in the netlist other than a bond pad's is in its extracted network,
+its port too where the net is a port, and the network's resistors join them
+all. It prints the bond pad pins that the network lacks.
 """
 import argparse
 import re
 import sys
 
-ANALOG_NETS = ["mic0_p", "mic0_n", "mic1_p", "mic1_n", "vref", "mic_bias", "rcv_p", "rcv_n"]
+AFE_PINS = ["mic0_p", "mic0_n", "mic1_p", "mic1_n", "vref", "mic_bias", "rcv_p", "rcv_n"]
+AFE_INSTANCE = "u_afe"
 BOND_MASTER = "bondpad_70x70"
 
 
-def netlist_pins(path, nets):
-    """Pins (instance:pin) and masters on each named net, from a flat netlist."""
+def netlist_nets(path):
+    """The analog terminal nets, their pins (instance:pin), the masters and the ports."""
     text = open(path).read()
-    pins = {net: set() for net in nets}
+    ports = set()
+    for match in re.finditer(r"^\s*inout\s+(?:\[[^\]]*\]\s*)?([^;]+);", text, re.M):
+        ports.update(name.strip().lstrip("\\") for name in match.group(1).split(","))
+    connections = {}
     masters = {}
     for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
         master, inst, body = match.group(1), match.group(2), match.group(3)
@@ -29,10 +36,16 @@ def netlist_pins(path, nets):
         inst = inst.lstrip("\\")
         masters[inst] = master
         for conn in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\]]+)\s*\)", body):
-            net = conn.group(2).strip().lstrip("\\")
-            if net in pins:
-                pins[net].add(f"{inst}:{conn.group(1)}")
-    return pins, masters
+            connections[f"{inst}:{conn.group(1)}"] = conn.group(2).strip().lstrip("\\")
+    nets = []
+    for pin in AFE_PINS:
+        for node in (f"{AFE_INSTANCE}:{pin}", f"u_pad_{pin}:pad"):
+            if node not in connections:
+                raise ValueError(f"{path}: {node} is on no net")
+            if connections[node] not in nets:
+                nets.append(connections[node])
+    pins = {net: {node for node, on in connections.items() if on == net} for net in nets}
+    return nets, pins, masters, ports
 
 
 def spef_nets(path, nets):
@@ -110,22 +123,19 @@ def main():
 
     failures = 0
     try:
-        pins, masters = netlist_pins(args.netlist, ANALOG_NETS)
-    except OSError as error:
+        nets, pins, masters, ports = netlist_nets(args.netlist)
+    except (OSError, ValueError) as error:
         print(f"ANALOG SPEF FAIL: {error}")
         return 1
-    for net in ANALOG_NETS:
-        if not pins[net]:
-            print(f"fail: {net} has no pin in {args.netlist}")
-            failures += 1
+    print(f"analog terminal nets: {len(nets)} ({' '.join(nets)})")
     for path in args.spef:
         try:
-            found = spef_nets(path, ANALOG_NETS)
+            found = spef_nets(path, nets)
         except (OSError, ValueError) as error:
             print(f"fail: {error}")
             failures += 1
             continue
-        for net in ANALOG_NETS:
+        for net in nets:
             if net not in found:
                 print(f"fail: {path}: no network for {net}")
                 failures += 1
@@ -134,7 +144,7 @@ def main():
             bond = {pin for pin in pins[net] if masters.get(pin.split(":")[0]) == BOND_MASTER}
             missing = pins[net] - bond - extracted["pins"]
             problems = []
-            if net not in extracted["ports"]:
+            if net in ports and net not in extracted["ports"]:
                 problems.append("no port")
             if missing:
                 problems.append("missing " + " ".join(sorted(missing)))
@@ -147,7 +157,8 @@ def main():
                 print(f"fail: {path}: {net}: {'; '.join(problems)}")
                 failures += 1
             else:
-                print(f"ok: {path}: {net}: {len(extracted['pins'])} pins and the port, "
+                port = " and the port" if net in ports else ""
+                print(f"ok: {path}: {net}: {len(extracted['pins'])} pins{port}, "
                       f"{extracted['cap']:.4g} pF; bond pad pin left out: {' '.join(lacking) or 'none'}")
     print("ANALOG SPEF " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
