@@ -219,8 +219,9 @@ Routes to the pads
 ~~~~~~~~~~~~~~~~~~
 
 The eight analog terminals and the two supplies run on Metal3 from these pins
-to the direct terminals of their ``sg13g2_IOPadAnalog`` pads, in the band
-between the pad ring and the converter and under the core ring. Terminal
+to their ``sg13g2_IOPadAnalog`` pads, in the band between the pad ring and the
+converter and under the core ring. The four microphone inputs end on the
+pad's ``padres`` and the others on its direct terminal ``pad``. Terminal
 routes are 2 um wide, and supply routes 8 um on the south edge and 5 um on the
 west edge. The routes keep the pads' order, so none crosses another. On the
 west edge ``avdd`` and ``avss`` pass the rows above the keep-out in the
@@ -229,63 +230,273 @@ carries at most half of the converter's current, which its views estimate at
 1 mA. The converter's layout must connect to these routes at its pins and must
 not add shapes on Metal3 or Metal4 outside its outline.
 
+A microphone route leaves the 0.5 um Metal3 edge of ``padres`` at that width
+and widens to 2 um in a jog 6 um above the pad's edge, from where it follows
+the route of release 1.2 to the converter. The chip port keeps the first 3 um
+of the old route on ``pad``, where the port's terminal lies, and the jog runs
+2 um above it. Each microphone input is thus two nets, the port's (``mic0_p``)
+and the converter's (``afe_mic0_p``).
+
 Pad protection
 ~~~~~~~~~~~~~~
 
-Each analog terminal and both analog supplies join the ``pad`` pin of their
-``sg13g2_IOPadAnalog`` cells, the pin that the bond pad also joins, and
-``padres`` is left open on all twelve pads. In the kit's netlist of the cell
-(``sg13g2_io``, CDL and SPICE views), ``pad`` carries the primary protection
-alone: a grounded-gate high-voltage NMOS clamp to ``iovss``, a high-voltage
-PMOS clamp to ``iovdd`` with its gate held off, a diode from ``iovss`` to
-``pad`` and a diode from ``pad`` to ``iovdd``. The secondary stage, a 587 ohm
-polysilicon resistor from ``pad`` to ``padres`` with small diodes from
-``padres`` to ``iovss`` and ``iovdd``, protects only what joins ``padres``.
+Every analog terminal and both analog supplies pass an ``sg13g2_IOPadAnalog``
+cell. In the kit's netlist of the cell (``sg13g2_io``, CDL and SPICE views),
+``pad`` joins the bond pad and carries the primary protection: a grounded-gate
+high-voltage NMOS clamp to ``iovss``, a high-voltage PMOS clamp to ``iovdd``
+with its gate held off, a diode from ``iovss`` to ``pad`` and a diode from
+``pad`` to ``iovdd``. A secondary stage lies between ``pad`` and ``padres``. It
+is a polysilicon resistor (``rppd``) from ``pad`` to ``padres`` with a small
+diode from ``padres`` to ``iovss`` (``dantenna``, 1.98 um2) and one from
+``padres`` to ``iovdd`` (``dpantenna``, 3.19 um2), and it protects only what
+joins ``padres``. In the kit's LEF, ``padres`` is a Metal2 strip 0.29 um wide
+that meets the core side of the cell with a 0.5 um Metal3 edge (x 57.355 to
+57.855 um in the cell), beside the 24.77 um Metal3 edge of ``pad``.
+
+From release 1.3 the microphone inputs use the secondary stage. Each chip port
+stays on ``pad``, and the converter pin joins ``padres`` by a net of its own.
+The other eight analog pads keep their net on ``pad`` and leave ``padres``
+open. Up to release 1.2 every analog terminal joined ``pad``, and ``padres``
+was open on all twelve pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad cells
+     - on ``pad``
+     - on ``padres``
+     - reason
+   * - ``u_pad_mic0_p``, ``u_pad_mic0_n``, ``u_pad_mic1_p``, ``u_pad_mic1_n``
+     - ports ``mic0_p``, ``mic0_n``, ``mic1_p``, ``mic1_n``
+     - ``afe_mic0_p``, ``afe_mic0_n``, ``afe_mic1_p``, ``afe_mic1_n`` to the same pins of ``u_afe``
+     - The pins lead to the gates of the converter's preamplifier and carry no current, so the resistor drops no signal and the secondary diodes stand between the bond pad and the gates.
+   * - ``u_pad_vref``
+     - port ``vref``
+     - open
+     - The reference feeds the converter's loads, and a series resistor would shift it and raise its source impedance.
+   * - ``u_pad_mic_bias``
+     - port ``mic_bias``
+     - open
+     - The microphones' bias current would drop a voltage across the resistor.
+   * - ``u_pad_rcv_p``, ``u_pad_rcv_n``
+     - ports ``rcv_p``, ``rcv_n``
+     - open
+     - The receiver is a low-impedance load, and the resistor would take part of the drive.
+   * - ``u_pad_south_avdd0``, ``u_pad_west_avdd0``
+     - port ``avdd``
+     - open
+     - A supply must not pass a series resistor, which would drop the converter's supply current.
+   * - ``u_pad_south_avss0``, ``u_pad_west_avss0``
+     - port ``avss``
+     - open
+     - As for ``avdd``.
 
 .. list-table::
    :header-rows: 1
 
    * - converter pin
-     - pad cells
-     - pad pin
      - protection at the converter pin
      - the converter must bring
    * - ``mic0_p``, ``mic0_n``, ``mic1_p``, ``mic1_n``
-     - ``u_pad_mic0_p``, ``u_pad_mic0_n``, ``u_pad_mic1_p``, ``u_pad_mic1_n``
-     - ``pad``
-     - primary clamps and diodes to ``iovdd`` and ``iovss``, no series resistance
-     - a series resistor and diodes to ``avdd`` and ``avss`` ahead of every gate on the pin
+     - primary clamps and diodes on ``pad``, then 584 to 588 ohm in series and the secondary diodes to ``iovss`` and ``iovdd``
+     - no series resistor and no diodes of its own
    * - ``vref``, ``mic_bias``
-     - ``u_pad_vref``, ``u_pad_mic_bias``
-     - ``pad``
      - primary clamps and diodes to ``iovdd`` and ``iovss``, no series resistance
      - diodes to ``avdd`` and ``avss``, and a series resistor ahead of every gate on the pin
    * - ``rcv_p``, ``rcv_n``
-     - ``u_pad_rcv_p``, ``u_pad_rcv_n``
-     - ``pad``
      - primary clamps and diodes to ``iovdd`` and ``iovss``, no series resistance
      - diodes to ``avdd`` and ``avss`` at the driver's output, and a series resistor ahead of any gate on the pin
    * - ``avdd``
-     - ``u_pad_south_avdd0``, ``u_pad_west_avdd0``
-     - ``pad``
      - primary clamps and diodes to ``iovdd`` and ``iovss``, no clamp to ``avss``
      - a supply clamp from ``avdd`` to ``avss``
    * - ``avss``
-     - ``u_pad_south_avss0``, ``u_pad_west_avss0``
-     - ``pad``
      - primary clamps and diodes to ``iovdd`` and ``iovss``
      - the same supply clamp
 
-The pad's diodes go to the 3.3 V I/O supply, not to ``avdd``, so they let a
-terminal rise to a diode drop above ``iovdd`` before they conduct, far above
-the converter's 1.2 V. During a discharge the converter pin sees the primary
-clamp's voltage with no resistor in between, which is why every terminal needs
-the converter's own secondary stage. No pad clamp lies between ``avdd`` and
-``avss``, so a discharge between them runs through the pad diodes and the
-supply clamps of the ``sg13g2_IOPadIOVdd`` cells unless the converter clamps
-it. Note that the diode from ``pad`` to ``iovdd`` also conducts whenever
-``avdd`` is up while ``iovdd`` is down, and then ``avdd`` feeds the I/O ring
-through its two pads.
+Up to release 1.2 the microphone pins needed the converter's own series
+resistor and diodes to ``avdd`` and ``avss``, as ``vref`` and ``mic_bias``
+still do. The kit's secondary stage takes their place from release 1.3. Its
+diodes go to ``iovss`` and ``iovdd``, however, so they hold ``padres`` within
+a diode drop of the 3.3 V I/O rails and not of ``avdd``. Where the
+preamplifier's gates cannot stand ``iovdd`` plus a diode drop, the converter
+must still limit the level on these four pins itself.
+
+On the eight pins that stay on ``pad``, the pad's diodes also go to the 3.3 V
+I/O supply, so they let a terminal rise to a diode drop above ``iovdd`` before
+they conduct, far above the converter's 1.2 V. During a discharge these pins
+see the primary clamp's voltage with no resistor in between, which is why each
+of them needs the converter's own secondary stage. No pad clamp lies between
+``avdd`` and ``avss``, so a discharge between them runs through the pad
+diodes and the supply clamps of the ``sg13g2_IOPadIOVdd`` cells unless the
+converter clamps it. Note that the diode from ``pad`` to ``iovdd`` also
+conducts whenever ``avdd`` is up while ``iovdd`` is down, and then ``avdd``
+feeds the I/O ring through its two pads.
+
+Cost of the secondary stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On the microphone inputs the resistor adds thermal noise, forms a pole with
+the capacitance at ``padres``, and turns the secondary diodes' leakage into a
+DC offset. These figures are printed by ``make pad-protection``. It reads the
+kit's CDL netlist and Liberty views of the cell and the converter's Liberty
+views, and runs ngspice (ngspice-45) on the kit's SPICE netlist of the
+secondary stage with the kit's typical models (``res_typ`` with the r3_cmc
+resistor model, and ``dio_tt``). Each run holds ``pad`` at one DC level from
+0 to 3.3 V, with ``iovdd`` at 3.3 V and ``iovss`` and the substrate at 0 V,
+and loads ``padres`` with the converter pin's capacitance. The runs are made at
+25 C and 125 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resistor figure
+     - value
+     - source
+   * - device
+     - ``rppd`` (``res_rppd``), W 1 um, L 2 um
+     - the kit's CDL and SPICE netlists
+   * - value
+     - 586.9 ohm
+     - the kit's CDL netlist
+   * - R at 25 C
+     - 583.8 ohm
+     - ngspice, 1 mV across the kit's ``rppd``
+   * - R at 125 C
+     - 587.9 ohm
+     - ngspice, 1 mV across the kit's ``rppd``
+
+The model gives 0.5% less than the netlist at 25 C, because it widens the
+resistor by its own offset (``xw``) once more. Its temperature coefficients
+(170 ppm/K and 0.4 ppm/K2 on the sheet, -950 ppm/K on the contact ends) raise
+R by 0.7% from 25 C to 125 C. The level on ``pad`` changes R by less than
+0.01%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - temperature
+     - thermal noise 4kTR
+     - integrated to 12 kHz, one input
+     - integrated to 12 kHz, differential pair
+   * - 25 C
+     - 3.10 nV/sqrt(Hz)
+     - 0.340 uV rms
+     - 0.480 uV rms
+   * - 125 C
+     - 3.60 nV/sqrt(Hz)
+     - 0.394 uV rms
+     - 0.557 uV rms
+
+The band ends at 12 kHz, half the 24 kHz sample rate. A noise analysis in
+ngspice at ``padres`` over 1 Hz to 12 kHz gives the same density and total,
+since the pole lies far above the band and the resistor carries too little
+current for its flicker term to count. Each input of a pair has its own
+resistor, so the pair's noise is the single figure times the square root of
+two. The converter's views give each analog pin 0.5 pF (Liberty, every corner)
+and nothing more. They give no input-referred noise, full scale, input range,
+common-mode level or input leakage, and the LEF gives no gate or antenna area
+for these pins. The resistor's noise can therefore not be set against the
+converter's own from the views. It adds in quadrature to the converter's
+input-referred noise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level on ``pad``
+     - capacitance at ``padres``, 25 C
+     - capacitance at ``padres``, 125 C
+     - pole, 25 C
+     - pole, 125 C
+   * - 0 V
+     - 3.99 fF
+     - 4.18 fF
+     - 539.0 MHz
+     - 535.1 MHz
+   * - 0.6 V
+     - 3.78 fF
+     - 4.05 fF
+     - 539.2 MHz
+     - 535.2 MHz
+   * - 1.2 V
+     - 3.74 fF
+     - 4.06 fF
+     - 539.2 MHz
+     - 535.1 MHz
+   * - 2.4 V
+     - 3.99 fF
+     - 4.58 fF
+     - 538.8 MHz
+     - 534.5 MHz
+   * - 3.3 V
+     - 4.71 fF
+     - 5.86 fF
+     - 537.9 MHz
+     - 533.0 MHz
+
+The capacitance at ``padres`` is the admittance of ``padres`` at 1 MHz with
+``pad`` held, so it holds both diodes (1.4 to 3.4 fF each) and the resistor's
+own share. The pole is the -3 dB frequency from ``pad`` to ``padres`` with the
+converter pin's 0.5 pF added. It lies above 530 MHz at every level, more than
+four decades above the 12 kHz band, so the band sees no loss or phase shift
+from it. The route from ``padres`` to the converter pin is not counted in the
+table. Sign-off's extraction gives the four routes 8.4 to 12.5 fF (the longest
+is ``afe_mic0_p``), which moves the pole down by at most 2.5%. The kit's Liberty views give ``padres``
+15 pF (range 12 to 15 pF) at every corner, the same figure as in the kit's
+dummy library and far above what the devices give, so it is not used. Even
+with it the pole would lie at about 17.5 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level on ``pad``
+     - leakage, 25 C
+     - offset I x R, 25 C
+     - leakage, 125 C
+     - offset I x R, 125 C
+   * - 0 V
+     - below 0.001 pA
+     - below 0.001 nV
+     - -0.055 pA
+     - -0.03 nV
+   * - 0.6 V
+     - 52.7 pA
+     - 30.8 nV
+     - 509 pA
+     - 299 nV
+   * - 1.2 V
+     - 85.0 pA
+     - 49.6 nV
+     - 727 pA
+     - 428 nV
+   * - 2.4 V
+     - 221 pA
+     - 129 nV
+     - 1,490 pA
+     - 874 nV
+   * - 3.3 V
+     - 452 pA
+     - 264 nV
+     - 2,540 pA
+     - 1,490 nV
+
+The leakage is the net current of the two secondary diodes. It flows from
+``pad`` through the resistor into ``padres`` (positive in the table), because
+the converter pin takes no current in its views. Nearly all of it is the
+reverse current of the diode to ``iovss``. Its model has a soft breakdown term
+(breakdown emission coefficient 48.9 against a breakdown voltage of 11.64 V)
+that already conducts far below breakdown, so the current grows with the
+level on ``pad``. The diode to ``iovdd`` leaks less than 0.1 pA at every
+level. Within the converter's supply range (0 to 1.2 V) the offset stays below
+0.05 uV at 25 C and 0.43 uV at 125 C. Both inputs of a pair at the same level
+see nearly the same offset, so the pair's differential offset is their
+mismatch, which the typical models do not give.
+
+Only the typical models were run. The kit's sheet-resistance corners (234 and
+286 ohm per square against 260), its mismatch models and ``iovdd`` levels other
+than 3.3 V (3.0 V at the slow corner, 3.6 V at the fast corner) were not. No
+discharge was simulated. The kit gives no discharge rating for the cell (its
+I/O datasheets do not cover ``sg13g2_IOPadAnalog``), and its diode models are
+made for the reverse direction only, so no protection level is stated here.
 
 Fill over the outline
 ~~~~~~~~~~~~~~~~~~~~~
@@ -405,9 +616,10 @@ given by ``HANDOFF_DIR``).
      - the project's constraints of each mode, as sign-off reads them
 
 The read-back check lists two kinds of net apart from the rest. The eight
-analog terminal nets and the two analog supply ports have no complete
+analog port nets and the two analog supply ports have no complete
 parasitics, because extraction leaves off the bond pad's pin on the hand-drawn
-analog routes; they carry no digital timing. The digital port nets lie on
+analog routes. They carry no digital timing. The four converter nets that
+leave ``padres`` have complete parasitics. The digital port nets lie on
 their pad's pin, where the bond pad abuts the pad, so they have no wire and no
 parasitics. The timing models give the four supply pins (``VDD``, ``VSS``,
 ``IOVDD``, ``IOVSS``) as inputs without timing.

@@ -3,6 +3,7 @@ import argparse
 import collections
 import csv
 import os
+import re
 import sys
 
 SIDES = ("west", "south", "east", "north")
@@ -13,6 +14,7 @@ GROUPS = {
     "I/O supply": 8,
     "analog supply": 4,
 }
+PAD_PINS = ("-", "pad", "padres", "port on pad, converter on padres")
 ALONG = {
     "west": "north to south",
     "south": "west to east",
@@ -36,6 +38,11 @@ def read_pads(path):
     counts = collections.Counter(row["group"] for row in rows)
     if counts != collections.Counter(GROUPS):
         errors.append(f"groups {dict(counts)}, expected {GROUPS}")
+    for index, row in enumerate(rows):
+        pad_pin = row.get("pad_pin")
+        analog = row["cell"] == "sg13g2_IOPadAnalog"
+        if pad_pin not in PAD_PINS or (pad_pin == "-") == analog:
+            errors.append(f"row {index + 1}: pad_pin {pad_pin} on {row['cell']}")
     instances = [row["instance"] for row in rows]
     for name, count in collections.Counter(instances).items():
         if count > 1:
@@ -45,10 +52,18 @@ def read_pads(path):
     return rows
 
 
+def pad_pin_cell(pad_pin):
+    # a bare dash would open a bullet list in the table cell
+    if pad_pin == "-":
+        return "\\-"
+    return re.sub(r"\b(pad|padres)\b", r"``\1``", pad_pin)
+
+
 def render(rows, source):
-    heads = ["Pin", "Side", "Position", "Cell", "Instance", "Port or net", "Group"]
+    heads = ["Pin", "Side", "Position", "Cell", "Instance", "Port or net", "Group", "Pad pin"]
     body = [[row["pin"], row["side"], row["position"], f"``{row['cell']}``",
-             f"``{row['instance']}``", f"``{row['port_or_net']}``", row["group"]] for row in rows]
+             f"``{row['instance']}``", f"``{row['port_or_net']}``", row["group"],
+             pad_pin_cell(row["pad_pin"])] for row in rows]
     widths = [max(len(cells[column]) for cells in [heads] + body) for column in range(len(heads))]
 
     def line(cells):
@@ -74,6 +89,12 @@ def render(rows, source):
         "pads, which are the ports ``avdd`` and ``avss`` with two pads each. The pad",
         "ring is placed from this table and the floorplan check holds the placed",
         "design to it.",
+        "",
+        "Pad pin is the pin of an ``sg13g2_IOPadAnalog`` cell that the chip's net",
+        "joins on the core side. The four microphone pads carry the port on ``pad``",
+        "and the converter's input on ``padres``, behind the kit's series resistor",
+        "and secondary diodes, from release 1.3 on. The reasons are given in the",
+        "integration notes (*Cavaillon-WOLA integration notes*, *Pad protection*).",
         "",
         rule,
         line(heads),
