@@ -164,6 +164,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/protection.mk
+include scripts/gds_compare.mk
 
 # constraints and taps on the placed chip
 early: place
