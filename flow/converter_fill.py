@@ -26,7 +26,7 @@ def converter_size(lef_path):
         words = line.split()
         if words[:1] == ["SIZE"] and len(words) >= 4 and words[2] == "BY":
             return float(words[1]), float(words[3])
-    raise SystemExit(f"converter fill: no SIZE in {lef_path}")
+    raise RuntimeError(f"converter fill: no SIZE in {lef_path}")
 
 
 def is_fill(layout, cell):
@@ -40,7 +40,7 @@ def clearance_of(layout, cell):
     widths = [CLEARANCE.get(layout.get_info(index).layer) for index in layout.layer_indexes()
               if not cell.shapes(index).is_empty()]
     if None in widths:
-        raise SystemExit(f"converter fill: no clearance for a layer of fill cell {cell.name}")
+        raise RuntimeError(f"converter fill: no clearance for a layer of fill cell {cell.name}")
     return max(widths)
 
 
@@ -82,7 +82,7 @@ um = lambda value: int(round(value / layout.dbu))
 
 converters = [inst for inst in top.each_inst() if inst.cell.name == "afe"]
 if len(converters) != 1:
-    raise SystemExit(f"converter fill: {len(converters)} converter instances in {top.name}, one expected")
+    raise RuntimeError(f"converter fill: {len(converters)} converter instances in {top.name}, one expected")
 converter = converters[0]
 width, height = converter_size(lef)  # noqa: F821
 outline = db.Box(0, 0, um(width), um(height)).transformed(converter.trans)
@@ -102,7 +102,7 @@ removed = {}
 for inst in moved:
     array = inst.cell_inst
     if array.is_complex():
-        raise SystemExit(f"converter fill: {inst.cell.name} is placed with a complex transformation")
+        raise RuntimeError(f"converter fill: {inst.cell.name} is placed with a complex transformation")
     cell_box = layout.cell(array.cell_index).bbox()
     band = bands[fill_cells[array.cell_index]]
     if array.bbox(layout).inside(outline) or not array.is_regular_array():

@@ -73,4 +73,4 @@ if mode == "outline":  # noqa: F821
 elif mode == "merge":  # noqa: F821
     merge(chip, fill, out)  # noqa: F821
 else:
-    raise SystemExit(f"unknown mode {mode}")  # noqa: F821
+    raise RuntimeError(f"unknown mode {mode}")  # noqa: F821

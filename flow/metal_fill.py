@@ -71,7 +71,7 @@ def converter_size(lef_path):
         words = line.split()
         if words[:1] == ["SIZE"] and len(words) >= 4 and words[2] == "BY":
             return float(words[1]), float(words[3])
-    raise SystemExit(f"metal fill: no SIZE in {lef_path}")
+    raise RuntimeError(f"metal fill: no SIZE in {lef_path}")
 
 
 def main(chip_path, out_path):
@@ -82,7 +82,7 @@ def main(chip_path, out_path):
 
     frame = region_of(layout, top, *EDGE_SEAL).merged().holes()
     if frame.is_empty():
-        raise SystemExit("metal fill: no seal ring in the top cell, so no fill frame")
+        raise RuntimeError("metal fill: no seal ring in the top cell, so no fill frame")
     trans = region_of(layout, top, *TRANS).merged().sized(um(SPACE_TO_TRANS))
     no_filler = region_of(layout, top, *NO_MET_FILLER)
     no_filler += region_of(layout, top, *DFPAD).merged().sized(um(PAD_KEEP_OUT))
@@ -92,7 +92,7 @@ def main(chip_path, out_path):
     outline = db.Box(0, 0, um(width), um(height))
     converters = [inst for inst in top.each_inst() if inst.cell.name == "afe"]
     if not converters:
-        raise SystemExit("metal fill: no converter instance in the top cell")
+        raise RuntimeError("metal fill: no converter instance in the top cell")
     for inst in converters:
         placed = db.Region(outline).transformed(inst.cplx_trans)
         no_filler += placed.sized(um(CONVERTER_CLEARANCE)) - placed.sized(-um(CONVERTER_BAND))
