@@ -247,7 +247,7 @@ high-voltage NMOS clamp to ``iovss``, a high-voltage PMOS clamp to ``iovdd``
 with its gate held off, a diode from ``iovss`` to ``pad`` and a diode from
 ``pad`` to ``iovdd``. A secondary stage lies between ``pad`` and ``padres``. It
 is a polysilicon resistor (``rppd``) from ``pad`` to ``padres`` with a small
-diode from ``padres`` to ``iovss`` (``dantenna``, 1.98 um2) and one from
+diode from ``iovss`` to ``padres`` (``dantenna``, 1.98 um2) and one from
 ``padres`` to ``iovdd`` (``dpantenna``, 3.19 um2), and it protects only what
 joins ``padres``. In the kit's LEF, ``padres`` is a Metal2 strip 0.29 um wide
 that meets the core side of the cell with a 0.5 um Metal3 edge (x 57.355 to
@@ -298,8 +298,8 @@ was open on all twelve pads.
      - protection at the converter pin
      - the converter must bring
    * - ``mic0_p``, ``mic0_n``, ``mic1_p``, ``mic1_n``
-     - primary clamps and diodes on ``pad``, then 584 to 588 ohm in series and the secondary diodes to ``iovss`` and ``iovdd``
-     - no series resistor and no diodes of its own
+     - primary clamps and diodes on ``pad``, then 532 to 640 ohm in series (584 to 588 ohm with typical models) and the secondary diodes to ``iovss`` and ``iovdd``
+     - diodes to ``avdd`` and ``avss`` at the preamplifier's gates, with the kit's resistor as their series resistor, so no series resistor of its own
    * - ``vref``, ``mic_bias``
      - primary clamps and diodes to ``iovdd`` and ``iovss``, no series resistance
      - diodes to ``avdd`` and ``avss``, and a series resistor ahead of every gate on the pin
@@ -315,11 +315,18 @@ was open on all twelve pads.
 
 Up to release 1.2 the microphone pins needed the converter's own series
 resistor and diodes to ``avdd`` and ``avss``, as ``vref`` and ``mic_bias``
-still do. The kit's secondary stage takes their place from release 1.3. Its
-diodes go to ``iovss`` and ``iovdd``, however, so they hold ``padres`` within
-a diode drop of the 3.3 V I/O rails and not of ``avdd``. Where the
-preamplifier's gates cannot stand ``iovdd`` plus a diode drop, the converter
-must still limit the level on these four pins itself.
+still do. From release 1.3 the kit's resistor takes the place of the series
+resistor, but not of the diodes. The kit's secondary diodes go to ``iovss``
+and ``iovdd``, so they hold ``padres`` within a diode drop of the 3.3 V I/O
+rails and not of ``avdd``. In ``make pad-protection`` at 25 C, 3.3 V on
+``pad`` drives 452 pA through the stage and leaves ``padres`` 264 nV below
+``pad``, so ``padres`` follows ``pad`` up to ``iovdd`` and a diode drop
+beyond it. That is far above the 1.2 V of ``avdd`` and the 1.5 V that the
+kit's low-voltage MOS models give as their maximum drain-source voltage, so
+the converter must keep its diodes to ``avdd`` and ``avss`` on these four
+pins. Behind the kit's resistor they
+carry at most a fraction of the discharge current that the same diodes see
+on ``vref`` and ``mic_bias``.
 
 On the eight pins that stay on ``pad``, the pad's diodes also go to the 3.3 V
 I/O supply, so they let a terminal rise to a diode drop above ``iovdd`` before
@@ -364,6 +371,9 @@ and loads ``padres`` with the converter pin's capacitance. The runs are made at
    * - R at 125 C
      - 587.9 ohm
      - ngspice, 1 mV across the kit's ``rppd``
+   * - R over the kit's corners
+     - 532.4 ohm (``res_bcs``, 25 C) to 640.3 ohm (``res_wcs``, 125 C)
+     - ngspice, 1 mV across the kit's ``rppd`` at each corner
 
 The model gives 0.5% less than the netlist at 25 C, because it widens the
 resistor by its own offset (``xw``) once more. Its temperature coefficients
@@ -441,9 +451,10 @@ four decades above the 12 kHz band, so the band sees no loss or phase shift
 from it. The route from ``padres`` to the converter pin is not counted in the
 table. Sign-off's extraction gives the four routes 8.4 to 12.5 fF (the longest
 is ``afe_mic0_p``), which moves the pole down by at most 2.5%. The kit's Liberty views give ``padres``
-15 pF (range 12 to 15 pF) at every corner, the same figure as in the kit's
-dummy library and far above what the devices give, so it is not used. Even
-with it the pole would lie at about 17.5 MHz.
+15 pF (range 12 to 15 pF) at every corner, far above what the devices give,
+so it is not used. The kit's dummy library gives the same number in fF
+(its capacitive load unit is 1 fF), which suggests a unit slip in the timed
+views. Even with 15 pF the pole would lie at about 17.5 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -491,9 +502,11 @@ level. Within the converter's supply range (0 to 1.2 V) the offset stays below
 see nearly the same offset, so the pair's differential offset is their
 mismatch, which the typical models do not give.
 
-Only the typical models were run. The kit's sheet-resistance corners (234 and
-286 ohm per square against 260), its mismatch models and ``iovdd`` levels other
-than 3.3 V (3.0 V at the slow corner, 3.6 V at the fast corner) were not. No
+The resistor alone was also run at the kit's corners (``res_bcs`` and
+``res_wcs``), which give 532.4 to 640.3 ohm and, at ``res_wcs`` and 125 C,
+3.75 nV/sqrt(Hz) and 0.411 uV rms up to 12 kHz. The rest was run with the
+typical models only. The kit's mismatch models and ``iovdd`` levels other than
+3.3 V (3.0 V at the slow corner, 3.6 V at the fast corner) were not run. No
 discharge was simulated. The kit gives no discharge rating for the cell (its
 I/O datasheets do not cover ``sg13g2_IOPadAnalog``), and its diode models are
 made for the reverse direction only, so no protection level is stated here.
@@ -627,13 +640,13 @@ parasitics. The timing models give the four supply pins (``VDD``, ``VSS``,
 Not signed off
 ~~~~~~~~~~~~~~
 
-The design is not signed off. Run route-15, one ``make signoff`` from a
-clean checkout of commit d4e7362 (release 1.2, with the layout of release
-1.1), ended SIGNOFF OPEN with one item open, and ``signoff run --release``
-on the same database ended SIGNOFF FAIL on that item alone, since the release
-bars admit no open item; the results document holds route-15's figures
-(release 1.0's run, route-11 at ee451b1, and release 1.1's, route-13 at
-330c8b7, ended the same way):
+The design is not signed off. Run route-16, one ``make signoff`` from a
+clean checkout of commit ROUTE16_COMMIT (release 1.3, the metal-only ECO on
+release 1.2's database), ended ROUTE16_VERDICT with one item open, and
+``signoff run --release`` on the same database ended SIGNOFF FAIL on that
+item alone, since the release bars admit no open item; the results document
+holds route-16's figures (releases 1.0, 1.1 and 1.2, routes 11, 13 and 15,
+ended the same way):
 
 .. list-table::
    :header-rows: 1
@@ -641,9 +654,9 @@ bars admit no open item; the results document holds route-15's figures
    * - item
      - figure
      - reason
-   * - parasitics of the analog terminal nets
-     - 8 loaded nets without the pin of the bond pad's cover cell, at every corner (route-9, route-10, route-11, route-13, route-14 and route-15)
-     - sign-off's check counts the cover cell's pin, which joins the pad by abutment and lies on no wire, on each net that has a wire; the nets are checked by the project's own script instead (``make analog-spef``), which passes the port, the pad pin and the converter pin of all eight at every corner
+   * - parasitics of the analog port nets
+     - 8 loaded nets without the pin of the bond pad's cover cell, at every corner (route-9 to route-16); the four converter nets from ``padres`` are fully annotated
+     - sign-off's check counts the cover cell's pin, which joins the pad by abutment and lies on no wire, on each net that has a wire; the nets are checked by the project's own script instead (``make analog-spef``), which passes the port, the pad pins and the converter pin of all twelve analog nets at every corner
 
 The SRAMs and pad cells are the kit's and the converter is a black box, so DRC
 and LVS check the top level against their abstracts and do not look inside

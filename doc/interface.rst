@@ -10,8 +10,10 @@ Ports
 =====
 
 Every digital port passes a pad: inputs ``sg13g2_IOPadIn``, outputs
-``sg13g2_IOPadOut16mA``. Analog ports pass ``sg13g2_IOPadAnalog`` straight to
-the converter.
+``sg13g2_IOPadOut16mA``. Analog ports pass ``sg13g2_IOPadAnalog`` to the
+converter, the microphone inputs through the pad's series resistor and
+secondary diodes (``padres``) and the others straight from its direct
+terminal (``pad``).
 
 .. list-table::
    :header-rows: 1

@@ -14,6 +14,7 @@ TEMPERATURES = {25: "afe_typ.lib", 125: "afe_slow.lib"}
 BIASES_V = (0.0, 0.6, 1.2, 2.4, 3.3)
 MIC_PINS = ("mic0_p", "mic0_n", "mic1_p", "mic1_n")
 PROBE_HZ = 1e6
+RESISTOR_CORNERS = ("res_bcs", "res_typ", "res_wcs")
 
 
 class CannotRun(Exception):
@@ -154,7 +155,26 @@ print density_frequency noise_density
 """
 
 
-def simulate(ngspice, path, timeout):
+def resistor_deck(kit, resistor, corner, temperature):
+    models = f"{kit}/libs.tech/ngspice/models"
+    return f"""kit resistor of the secondary protection, corner {corner}, {temperature} C
+.lib {models}/cornerRES.lib {corner}
+.temp {temperature}
+.global sub!
+vsub sub! 0 0
+vtop top 0 1e-3
+xresistor top 0 sub! {resistor['device']} l={resistor['l']} w={resistor['w']}
+.control
+pre_osdi {kit}/libs.tech/ngspice/osdi/r3_cmc.osdi
+op
+let resistor_current = -i(vtop)
+print resistor_current
+.endc
+.end
+"""
+
+
+def run_ngspice(ngspice, path, timeout):
     try:
         run = subprocess.run([ngspice, "-b", str(path)], capture_output=True, text=True, timeout=timeout,
                              env=dict(os.environ, OMP_NUM_THREADS="1"))
@@ -164,20 +184,28 @@ def simulate(ngspice, path, timeout):
     path.with_suffix(".log").write_text(log)
     if run.returncode != 0 or re.search(r"^\s*Error", log, re.M | re.I):
         raise CannotRun(f"{path.name}: ngspice ended with status {run.returncode}, see {path.with_suffix('.log')}")
+    return log
+
+
+def read_figure(log, path, name):
+    found = re.findall(rf"^{name}\s*=\s*(\S+)", log, re.M)
+    if len(found) != 1:
+        raise CannotRun(f"{path.name}: {name} found {len(found)} times in the ngspice output")
+    try:
+        value = float(found[0])
+    except ValueError:
+        raise CannotRun(f"{path.name}: {name} = {found[0]} is not a number")
+    if not math.isfinite(value):
+        raise CannotRun(f"{path.name}: {name} = {found[0]}")
+    return value
+
+
+def simulate(ngspice, path, timeout):
+    log = run_ngspice(ngspice, path, timeout)
     names = ["resistor_current", "leakage_current", "iovss_current", "iovdd_current", "padres_capacitance",
              "iovss_capacitance", "iovdd_capacitance", "pole_frequency", "noise_density", "noise_total",
              "density_frequency"]
-    figures = {}
-    for name in names:
-        found = re.findall(rf"^{name}\s*=\s*(\S+)", log, re.M)
-        if len(found) != 1:
-            raise CannotRun(f"{path.name}: {name} found {len(found)} times in the ngspice output")
-        try:
-            figures[name] = float(found[0])
-        except ValueError:
-            raise CannotRun(f"{path.name}: {name} = {found[0]} is not a number")
-        if not math.isfinite(figures[name]):
-            raise CannotRun(f"{path.name}: {name} = {found[0]}")
+    figures = {name: read_figure(log, path, name) for name in names}
     if figures["resistor_current"] <= 0 or figures["pole_frequency"] <= 0 or figures["noise_total"] <= 0:
         raise CannotRun(f"{path.name}: resistor current, pole or noise not positive")
     if figures["density_frequency"] != 1e3:
@@ -238,6 +266,21 @@ def main():
                   f"{kit_pole / 1e6:17.2f} {figures['leakage_current'] * 1e12:9.3g} "
                   f"{figures['iovss_current'] * 1e12:11.3g} {figures['iovdd_current'] * 1e12:11.3g} "
                   f"{offset * 1e9:9.3g}")
+
+    # the resistor at the kit's process corners, for the spread of R and its noise
+    print()
+    print(f"resistor corners: {'corner':>8} {'T C':>4} {'R ohm':>7} {'4kTR nV/rtHz':>13} {'4kTR uV':>8}")
+    for corner in RESISTOR_CORNERS:
+        for temperature in TEMPERATURES:
+            path = work / f"resistor_{corner}_{temperature}C.sp"
+            path.write_text(resistor_deck(kit, spice_resistor, corner, temperature))
+            current = read_figure(run_ngspice(args.ngspice, path, args.timeout), path, "resistor_current")
+            if current <= 0:
+                raise CannotRun(f"{path.name}: resistor current not positive")
+            ohms = 1e-3 / current
+            density = math.sqrt(4 * BOLTZMANN * (temperature + 273.15) * ohms)
+            print(f"resistor corners: {corner:>8} {temperature:4d} {ohms:7.1f} {density * 1e9:13.3f} "
+                  f"{density * math.sqrt(BAND_HZ) * 1e6:8.3f}")
     print()
     print("PAD PROTECTION FIGURES COMPLETE")
 
