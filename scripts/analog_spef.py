@@ -45,6 +45,12 @@ def netlist_nets(path):
             if connections[node] not in nets:
                 nets.append(connections[node])
     pins = {net: {node for node, on in connections.items() if on == net} for net in nets}
+
+    # each converter pin reaches the pad of its own name, on pad or padres
+    for pin in AFE_PINS:
+        reach = pins[connections[f"{AFE_INSTANCE}:{pin}"]]
+        if not reach & {f"u_pad_{pin}:pad", f"u_pad_{pin}:padres"}:
+            raise ValueError(f"{path}: {AFE_INSTANCE}:{pin} does not reach u_pad_{pin}")
     return nets, pins, masters, ports
 
 

@@ -3,7 +3,8 @@
 in which each analog net joins its port, pad, bond pad and converter, and
 fail the same SPEF with one converter pin, one port or one resistor taken
 out, or with a line it cannot read. The same holds where the microphone
-inputs reach the converter from each pad's padres by nets of their own."""
+inputs reach the converter from each pad's padres by nets of their own, and
+a netlist with two converter pins swapped must fail."""
 import os
 import subprocess
 import sys
@@ -15,7 +16,7 @@ NETS = ["mic0_p", "mic0_n", "mic1_p", "mic1_n", "vref", "mic_bias", "rcv_p", "rc
 MICS = NETS[:4]
 
 
-def netlist(padres=False):
+def netlist(padres=False, swap=False):
     lines = ["module wola_chip (" + ", ".join(NETS) + ");"]
     lines += [f" inout {net};" for net in NETS]
     for net in NETS:
@@ -23,6 +24,8 @@ def netlist(padres=False):
         lines.append(f" sg13g2_IOPadAnalog u_pad_{net} (.pad({net}){inner});")
         lines.append(f" bondpad_70x70 IO_BOND_u_pad_{net} (.pad({net}));")
     afe_nets = [f"afe_{net}" if padres and net in MICS else net for net in NETS]
+    if swap:
+        afe_nets[0], afe_nets[1] = afe_nets[1], afe_nets[0]
     lines.append(" afe u_afe (" + ", ".join(f".{pin}({net})" for pin, net in zip(NETS, afe_nets)) + ");")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
@@ -78,6 +81,8 @@ def main():
             stream.write(netlist())
         with open(os.path.join(folder, "chip_padres.v"), "w") as stream:
             stream.write(netlist(padres=True))
+        with open(os.path.join(folder, "chip_swapped.v"), "w") as stream:
+            stream.write(netlist(padres=True, swap=True))
         cases = [
             ("good", spef(), 0, False),
             ("converter pin taken out", spef(drop_pin="vref"), 1, False),
@@ -97,6 +102,11 @@ def main():
             if code != expected:
                 print(output)
                 failures += 1
+        swapped = subprocess.run([sys.executable, CHECK, "--netlist", os.path.join(folder, "chip_swapped.v"),
+                                  os.path.join(folder, "case.spef")], capture_output=True, text=True)
+        print(f"padres: converter pins mic0_p and mic0_n swapped: exit {swapped.returncode}, "
+              f"{'as expected' if swapped.returncode == 1 else 'WRONG'}")
+        failures += swapped.returncode != 1
         missing = subprocess.run([sys.executable, CHECK, "--netlist", os.path.join(folder, "none.v"),
                                   os.path.join(folder, "case.spef")], capture_output=True, text=True)
         print(f"missing netlist: exit {missing.returncode}, "
