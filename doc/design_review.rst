@@ -152,6 +152,68 @@ Second review
        clocks; the post-route ECO repairs hold in that mode too.
      - ``make capture-timing`` (constraints/capture.sdc) on the routed chip
 
+Release 1.3 review
+==================
+
+Release 1.3's change, the microphone inputs moved behind each analog pad's
+secondary protection as a metal-only ECO, was reviewed against the
+requirements and the project's documents by working cases through the analog
+path, the figures of the integration notes and the ECO's sign-off
+configuration. The reviewer ran ngspice on the kit's netlists and models and
+read the kit's pad layout, but ran no discharge simulation, DRC deck or
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The integration notes said the microphone pins need no diodes of the
+       converter's own. The kit's secondary diodes go to ``iovdd`` and
+       ``iovss``, so ``padres`` follows ``pad`` up to ``iovdd`` and a diode
+       drop, far above ``avdd`` (1.2 V).
+     - serious
+     - The notes now ask the converter for diodes to ``avdd`` and ``avss`` on
+       these pins, with the kit's resistor as their series resistor.
+     - integration notes, Pad protection; ``make pad-protection`` (padres
+       264 nV below 3.3 V on ``pad``)
+   * - The resistor was quoted at 584 to 588 ohm, the typical model's range.
+       The kit's corners give 532.4 to 640.3 ohm, and 3.75 nV/sqrt(Hz) at
+       ``res_wcs`` and 125 C.
+     - minor
+     - The corners are run and quoted.
+     - ``make pad-protection`` (resistor corners)
+   * - The kit's dummy library was said to give ``padres`` 15 pF like the
+       timed views. Its unit is 1 fF, so it gives 15 fF.
+     - minor
+     - Reworded; the figure is not used either way.
+     - integration notes
+   * - The secondary ``dantenna`` was described from ``padres`` to ``iovss``.
+       In the kit it runs from ``iovss`` to ``padres``.
+     - minor
+     - Reworded.
+     - integration notes
+   * - Sign-off's ``frozen`` check leaves Metal3 out and excepts ``u_afe``
+       whole, so a Metal3 edit elsewhere, or two converter pins swapped on
+       wires and netlist alike, would pass it.
+     - minor
+     - The GDS compare allows metal to change only in a window beside the
+       four pads (346, 300 to 824, 363 um), and the analog parasitics check
+       stops unless each converter pin reaches the pad of its name. Sign-off
+       cannot except single pins, so ``u_afe`` stays excepted.
+     - ``make gds-compare`` (seen to fail on a Metal3 square outside the
+       window), ``make analog-spef`` (its self-test fails on swapped pins)
+   * - The final DEF lists the four new converter nets, like the eight analog
+       port nets of release 1.2, without their pad and converter pins, since
+       those pins are marked special.
+     - minor
+     - None: sign-off, the netlist and the SPEF carry the pins. Documented
+       for readers of the DEF.
+     - README, weaknesses
+
 Surviving mutants
 =================
 

@@ -2,6 +2,9 @@
 BASE_GDS ?= $(SEALED_GDS)
 ECO_GDS ?= $(RELEASE_GDS)
 GDS_COMPARE_WORK ?= $(or $(BUILD),build)/checks/gds_compare
+# metal may change only beside the four microphone pads: from the west edge of
+# u_pad_mic0_p to the east edge of u_pad_mic1_n, up to the core's edge (um)
+ECO_WINDOW ?= 346,300,824,363
 
 .PHONY: gds-compare gds-compare-bad
 
@@ -9,10 +12,11 @@ GDS_COMPARE_WORK ?= $(or $(BUILD),build)/checks/gds_compare
 gds-compare:
 	mkdir -p $(GDS_COMPARE_WORK)
 	klayout -b -r scripts/gds_compare.py -rd base=$(BASE_GDS) -rd eco=$(ECO_GDS) \
-	  -rd report=$(GDS_COMPARE_WORK)/report.txt
+	  -rd window=$(ECO_WINDOW) -rd report=$(GDS_COMPARE_WORK)/report.txt
 
-# the same compare on a copy of the ECO with one Activ or GatPoly fill shape moved by 0.1 um, which
-# must fail on that layer; the copy is written with the klayout module of PYTHON_EXE
+# the same compare on a copy of the ECO with one Activ or GatPoly fill shape moved by 0.1 um and a
+# Metal3 square added outside the window, which must fail on those two alone; the copy is written
+# with the klayout module of PYTHON_EXE
 gds-compare-bad:
 	$(or $(PYTHON_EXE),python3) scripts/gds_compare_bad.py --base $(BASE_GDS) --eco $(ECO_GDS) \
-	  --work $(GDS_COMPARE_WORK)/bad
+	  --window $(ECO_WINDOW) --work $(GDS_COMPARE_WORK)/bad

@@ -106,7 +106,17 @@ def box_text(region, dbu):
     return f"({box.left:.3f},{box.bottom:.3f};{box.right:.3f},{box.top:.3f})"
 
 
-def compare(base_path, eco_path, lines):
+def window_box(text):
+    try:
+        values = [float(value) for value in text.split(",")]
+    except ValueError:
+        values = []
+    if len(values) != 4 or values[0] >= values[2] or values[1] >= values[3]:
+        raise CannotRun(f"window {text!r} is not x1,y1,x2,y2 in um")
+    return db.DBox(*values)
+
+
+def compare(base_path, eco_path, lines, window=None):
     table_path, table = kit_table()
     metal_numbers = {key[0] for key, name in table.items() if name.split(".")[0] in METAL_NAMES}
     lines.append(f"kit layer table: {table_path} ({len(table)} layers)")
@@ -170,6 +180,8 @@ def compare(base_path, eco_path, lines):
     lines.append(f"read {read_seconds:.1f} s, compare {compare_seconds:.1f} s on {THREADS} threads, "
                  f"tiles of {TILE_UM:.0f} um")
     lines.append("labels (text objects) are not compared")
+    if window is not None:
+        lines.append(f"metal and via layers may differ only inside the window {box_text(db.Region(window.to_itype(dbu)), dbu)} um")
 
     # per layer
     lines.append("")
@@ -185,6 +197,11 @@ def compare(base_path, eco_path, lines):
                      f"{eco_counts.get(key, 0):>12} {area:>16.4f}  {box}")
         if kind != "metal" and not region.is_empty():
             failures.append(f"FAIL {kind} layer {name} {key[0]}/{key[1]} differs: {area:.4f} um2 in {box}")
+        elif window is not None:
+            outside = region - db.Region(window.to_itype(dbu))
+            if not outside.is_empty():
+                failures.append(f"FAIL metal layer {name} {key[0]}/{key[1]} differs outside the window: "
+                                f"{outside.area() * dbu * dbu:.4f} um2 in {box_text(outside, dbu)}")
 
     # per mask
     lines.append("")
@@ -213,7 +230,8 @@ def main():
         eco_path = globals().get("eco")
         if not base_path or not eco_path or not report_path:
             raise CannotRun("give -rd base=GDS -rd eco=GDS -rd report=FILE")
-        passed = compare(base_path, eco_path, lines)
+        window = globals().get("window")
+        passed = compare(base_path, eco_path, lines, window_box(window) if window else None)
     except CannotRun as error:
         lines.append(f"FAIL cannot run: {error}")
     except Exception as error:

@@ -12,6 +12,7 @@ import klayout.db as db
 SHIFT_UM = 0.1
 TIMEOUT_S = 1800
 CANDIDATES = ["Activ.filler", "GatPoly.filler"]
+STRAY_UM = 1.0
 
 
 def kit_layers(names):
@@ -53,6 +54,7 @@ def main():
     parser.add_argument("--eco", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--compare", default=str(Path(__file__).with_name("gds_compare.py")))
+    parser.add_argument("--window", help="x1,y1,x2,y2 in um: a Metal3 square is also added 100 um east of it")
     args = parser.parse_args()
 
     for path in (args.base, args.eco, args.compare):
@@ -79,8 +81,26 @@ def main():
     shift = int(round(SHIFT_UM / layout.dbu))
     instance.transform(db.Trans(db.Vector(shift, 0)))
     after = instance.bbox()
-    layout.write(str(bad_gds))
     dbu = layout.dbu
+
+    # a stray Metal3 square outside the window, where metal may not change either
+    stray = None
+    if args.window:
+        x1, y1, x2, y2 = (float(value) for value in args.window.split(","))
+        metal3 = [key for name, key in kit_layers(["Metal3.drawing"])]
+        if not metal3:
+            sys.exit("GDS COMPARE BAD INPUT FAILED: no Metal3.drawing in the kit layer table")
+        index = layout.layer(*metal3[0])
+        for step in range(400):
+            stray = db.DBox(x2 + 100.0 + 5.0 * step, y1, x2 + 100.0 + 5.0 * step + STRAY_UM, y1 + STRAY_UM)
+            near = stray.enlarged(db.DVector(1.0, 1.0)).to_itype(layout.dbu)
+            if db.Region(top.begin_shapes_rec_overlapping(index, near)).is_empty():
+                break
+        else:
+            sys.exit("GDS COMPARE BAD INPUT FAILED: no free place for a Metal3 square east of the window")
+        top.shapes(index).insert(stray)
+        print(f"added a {STRAY_UM} um Metal3 square at {stray}, outside the window {args.window}")
+    layout.write(str(bad_gds))
     expected_area = 2 * shift * before.height() * dbu * dbu
     expected_box = (before + after).to_dtype(dbu)
     print(f"moved {instance.cell.name} on {name} ({layer}/{datatype}) by {SHIFT_UM} um in x, "
@@ -90,6 +110,8 @@ def main():
     # compare, which must fail on that layer alone
     command = ["klayout", "-b", "-r", args.compare, "-rd", f"base={args.base}", "-rd", f"eco={bad_gds}",
                "-rd", f"report={report}"]
+    if args.window:
+        command += ["-rd", f"window={args.window}"]
     print(" ".join(command))
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT_S)
@@ -110,8 +132,13 @@ def main():
     named = [pattern.match(line) for line in failures]
     if not any(named):
         problems.append(f"no FAIL line names {name} {layer}/{datatype}")
-    if len(failures) != 1:
-        problems.append(f"{len(failures)} FAIL lines where the moved shape gives one")
+    expected_lines = 2 if stray else 1
+    if len(failures) != expected_lines:
+        problems.append(f"{len(failures)} FAIL lines where the bad input gives {expected_lines}")
+    if stray:
+        outside = [line for line in failures if line.startswith("FAIL metal layer Metal3.drawing 30/0 differs outside the window")]
+        if len(outside) != 1 or f"{STRAY_UM * STRAY_UM:.4f} um2" not in outside[0]:
+            problems.append("no FAIL line gives the stray Metal3 square outside the window")
     for match in filter(None, named):
         area = float(match.group(1))
         box = [float(match.group(index)) for index in range(2, 6)]
