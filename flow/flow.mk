@@ -59,7 +59,7 @@ ci-place: place
 	for sdc in $(MODE_SDCS); do \
 	  mode=$$(basename $$sdc .sdc); \
 	  $(ORFS) run RUN_SCRIPT=$(WOLA_FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_$$mode CHECK_SDC=$$sdc \
-	    SIGNOFF_CONFIG=$(WOLA_ROOT_DIR)/signoff/wola_chip.toml || status=1; \
+	    SIGNOFF_CONFIG=$(WOLA_ROOT_DIR)/signoff/wola_chip_common.toml || status=1; \
 	  grep -q "^CI CHECKS PASSED" $(FLOW_LOGS)/ci_$$mode.log || status=1; \
 	done; \
 	exit $$status
