@@ -641,8 +641,8 @@ Not signed off
 ~~~~~~~~~~~~~~
 
 The design is not signed off. Run route-16, one ``make signoff`` from a
-clean checkout of commit ROUTE16_COMMIT (release 1.3, the metal-only ECO on
-release 1.2's database), ended ROUTE16_VERDICT with one item open, and
+clean checkout of commit 6bc9064 (release 1.3, the metal-only ECO on
+release 1.2's database), ended SIGNOFF OPEN with one item open, and
 ``signoff run --release`` on the same database ended SIGNOFF FAIL on that
 item alone, since the release bars admit no open item; the results document
 holds route-16's figures (releases 1.0, 1.1 and 1.2, routes 11, 13 and 15,

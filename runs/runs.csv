@@ -21,3 +21,5 @@ grt-5,"global route from route-12's placement (CTS_CLUSTER_SIZE 4, against 8)",-
 route-13,whole sign-off in one make signoff from a clean checkout (ECO round 2 kept),-0.76 (base; flow); -1.511 (ECO round 1 check); +0.165 (sign-off func slow),-10.30; -49.07; 0,+0.106 (sign-off fast); +0.077 (capture fast),0,0 (drc passes),637860 um2 of cells (53.9% of the core with macros),330c8b7; SIGNOFF OPEN (28 passed; parasitics open on its tool row); clock wire 13.3% beyond boxes; idle 4.7% (1.485 of 31.714 mW); 45175 placed cells; ECO added 111 delay cells
 route-14,whole sign-off in one make signoff from a clean checkout (ECO round 2 kept); make ended with status 2 at the idle-power check's bench compile,-0.76 (base; flow); -1.511 (ECO round 1 check); +0.165 (sign-off func slow),-10.30; -49.07; 0,+0.106 (sign-off fast); +0.077 (capture fast),0,0 (drc passes),637860 um2 of cells (53.9% of the core with macros),"4605c5c; routed base equal to route-13's (5_2_route.odb sha1 a99d3c1c); SIGNOFF OPEN (28 passed; parasitics open on its tool row); mutants 96.7% / 85% of control; 12 bench runs, 35.6 s; idle power rerun at e2f8f51: 4.7% (1.485 of 31.714 mW); release bars SIGNOFF FAIL on the tool row alone"
 route-15,whole sign-off in one make signoff from a clean checkout (ECO round 2 kept); make ended with status 0,-0.76 (base; flow); -1.511 (ECO round 1 check); +0.165 (sign-off func slow),-10.30; -49.07; 0,+0.106 (sign-off fast); +0.077 (capture fast),0,0 (drc passes),637860 um2 of cells (53.9% of the core with macros),"d4e7362; routed base and final ECO database equal to route-14's (5_2_route.odb sha1 a99d3c1c; 6_final.odb sha1 edc8bd95); SIGNOFF OPEN (28 passed; parasitics open on its tool row); mutants 96.7% / 85% of control; 12 bench runs, 22.5 s (route-14 35.6 s, the same bench); idle power 4.7% (1.485 of 31.714 mW); every project check passed; release bars SIGNOFF FAIL on the tool row alone (29 passed, record 20 of 20); HANDOFF CHECK PASSED"
+padres-dev,"release 1.3's metal-only ECO on a copy of route-15's database in the development build, whole sign-off without --record",+0.165 (sign-off func slow),0,+0.106 (sign-off fast); +0.077 (capture fast),0,0 (drc passes),637860 um2 of cells,"f0d5e1f's ECO scripts; ECO database equal to route-16's (sha1 2ccb3e6c); SIGNOFF FAIL on frozen (exceptions named nets where the check names instances), record (no rows yet) and parasitics (row added during the run); frozen alone then passed 21 of 21; full-load power 104.1 mW against 136.8, traced to the pads' open padres pins; every project check passed"
+route-16,whole sign-off of release 1.3 in one make signoff from a clean checkout: release 1.2's database rebuilt (sha1 checked) and the metal-only ECO on it; make ended with status 0,-0.76 (base; flow); -1.511 (ECO round 1 check); +0.165 (sign-off func slow),-10.30; -49.07; 0,+0.106 (sign-off fast); +0.077 (capture fast),0,0 (drc passes),637860 um2 of cells (53.9% of the core with macros),"6bc9064; base 6_final.odb sha1 edc8bd95 (release 1.2's); ECO database sha1 2ccb3e6c; frozen 21 of 21, 0 cells added/removed/resized/moved, 8 nets rerouted; GDS compare passed, only mask Metal3 changes (187.38 um2 beside the four pads); SIGNOFF OPEN (29 passed; parasitics open on its tool row, the same 8 port nets); full-load power 104.1 mW (136.8 before, open padres pins' artefact); every project check passed; release bars SIGNOFF FAIL on the tool row alone (30 passed, record 20 of 20); HANDOFF CHECK PASSED"

@@ -13,80 +13,93 @@ cells.
 
 ![routed chip](runs/layout.png)
 
-The picture is the routed chip of run route-15 after the post-route ECO, as
-the flow's final report draws it; its layout equals route-13's and
-route-14's.
+The picture is the routed chip of run route-16, release 1.3, as the flow's
+final report draws it. Release 1.3 changes only Metal3 beside the four
+microphone pads, which runs/padres-close-up.png shows.
 
 **The design is not signed off.** The targets table gives the figures of
-release 1.2, from run **route-15**: `make signoff SIGNOFF_ARGS='-j 8
---record'` in one piece, in a clean clone of commit d4e7362 with an empty
-build folder and a HOME of its own: synthesis to the routed database, the
-ECO's two rounds, the seal and fill, the whole sign-off and every project
-check (runs/route-15.rst, runs/signoff-route-15.rst). `make` ended with
-status 0. Sign-off ended **SIGNOFF OPEN**: 28 checks pass and the only open
-check is parasitics, on its 'tool:' row (the bond pad pin of the eight
-analog terminal nets, below). Every project check passes. The commits after
-d4e7362 change only documents and records.
+release 1.3, from run **route-16**: `make signoff SIGNOFF_ARGS='-j 8
+--record'` in one piece, in a clean clone of commit 6bc9064 with an
+empty build folder and a HOME of its own: synthesis to the routed database,
+the post-route ECO's two rounds and the seal and fill of release 1.2, then
+release 1.3's metal-only ECO on that database with its own seal and fill,
+the whole sign-off of release 1.3 and every project check
+(runs/route-16.rst, runs/signoff-route-16.rst). `make` ended with status
+0. Sign-off ended **SIGNOFF OPEN**: 29 checks
+pass and the only open check is parasitics, on its 'tool:' row (the bond pad
+pin of the eight analog port nets, below). Every project check passes. The
+commits after 6bc9064 change the file that CI's placement check reads its
+analog ports from (920a85f), documents and records; none of them is an input
+of `make signoff`.
 
-`signoff run signoff/wola_chip.toml --release` on route-15's database ends
-**SIGNOFF FAIL**, 29 checks passed, on the same parasitics row alone, since
-the release bars admit no open row (runs/release-1.2.rst).
+`signoff run signoff/wola_chip_eco.toml --release` on route-16's database
+ends **SIGNOFF FAIL**, 30 checks passed, on the same parasitics row alone,
+since the release bars admit no open row (runs/release-1.3.rst). `make
+handoff` and `make handoff-check HANDOFF_DIR=build/handoff` on the same
+database: HANDOFF CHECK PASSED in every mode at every corner.
 
-Release 1.2 changes the bench, the cases and the proofs, not the design: its
-RTL and flow are those of release 1.1, and route-15's routed base is the same
-database as route-13's and route-14's (sha1
-a99d3c1c95a89510b5d0f46b09d49942bd7839dc of 5_2_route.odb in all three
-runs), so every layout figure of release 1.1 stands.
-Release 1.1 is commit 330c8b7 (route-13) and release 1.0 is commit 102ca41
-(figures from route-11 at ee451b1); each still builds its figures from its
-own checkout (see Release 1.0 and Release 1.1 below).
+Release 1.3 is a metal-only ECO on release 1.2's final database, made for
+the protection of the converter's microphone inputs (Release 1.3 below).
+Only the Metal3 mask changes. The releases, each buildable from its own
+checkout:
 
-**RTL freeze:** the RTL of releases 1.1 and 1.2 is frozen at commit 531f7c9.
-It adds to release 1.0's RTL (frozen at fbc029a) two changes, each with its
-reason from the idle-power breakdown of route-11
-(runs/idle-power-route-11.rst), where the ungated branch takes 88% of idle
-power: the history and overlap-add SRAMs clocked through gates of their own
-(commit 0927019), and `afe_if`, the host bridge's status and counters and the
-host memory port clocked on their events (commit 531f7c9). Release 1.0's RTL
-freeze was fbc029a, after the complex multiplier's restructuring (3eef151)
-and the abandoned hop on a ring clear (1a84778). No case of release 1.2
-fails on this RTL, so it is unchanged. A later RTL change needs a reason from
-a report, a review finding or a failing test.
+| release | commit | figures from | what it is |
+|---|---|---|---|
+| 1.0 | 102ca41 | route-11 at ee451b1 | first sealed and filled chip |
+| 1.1 | 330c8b7 | route-13 at 330c8b7 | idle power, clock tree round the bank rows, fill band round the converter |
+| 1.2 | 609d696 | route-15 at d4e7362 | bench, cases and proofs; layout of release 1.1 |
+| 1.3 | the commit that carries this README | route-16 at 6bc9064 | the microphone inputs through each pad's secondary protection, metal-only ECO |
+
+**RTL freeze:** release 1.3's RTL is rtl/ with eco/padres.patch applied,
+frozen at commit 139241b, whose message gives the reason: the microphone
+inputs join each pad's `padres`. rtl/ itself is the RTL of releases 1.1
+and 1.2, frozen at commit 531f7c9, and stays so, since make rebuilds release
+1.2's database from it; make applies the patch to a copy (build/eco/rtl) for
+the synthesis, the bench, the mutants and the checks of release 1.3. Release
+1.1's RTL adds to release 1.0's (frozen at fbc029a) two changes, each with
+its reason from the idle-power breakdown of route-11
+(runs/idle-power-route-11.rst): the history and overlap-add SRAMs clocked
+through gates of their own (commit 0927019), and `afe_if`, the host
+bridge's status and counters and the host memory port clocked on their
+events (commit 531f7c9). A later RTL change needs a reason from a report, a
+review finding or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 (`bench_hop_cycles`) | route-15 sign-off, d4e7362 |
-| bench runs on the RTL | all pass | bench passes, 17 of 17 items: 12 runs, `+test=midreset` and `+test=keep` among them; 22.5 s of RTL simulation (sign-off advises under 40 s; 35.6 s in route-14 with the same bench, a wall-clock figure) | route-15 sign-off, d4e7362 |
-| coverage | 90% of lines and branches | coverage passes, 3 of 3 items (99.2% of lines, 98.4% of branches) | route-15 sign-off, d4e7362 |
-| mutants | as the lock's bars | mutants pass, 2 of 2 items (96.7% killed, 85% of control mutants); the four survivors (21, 93, 106, 108) are each proved to change no output by a project proof (Release 1.2) | route-15 sign-off, d4e7362 |
-| gate simulation, equivalence, RTL match, crossings, structure | pass | gate simulation 24 of 24 (the twelve runs on both netlists), equivalence 6 of 6, RTL match 7 of 7, crossings 16 of 16, structure 6 of 6 | route-15 sign-off, d4e7362 |
-| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.165 ns (func; `u_cmul.re_negative_q[3]` to `u_cmul.sum_im_q[13]` in complex multiplier 0); shift +4.35 ns | route-15 sign-off, d4e7362 |
-| hold, every corner and mode | >= 0 | +0.106 ns at the fast corner (func and shift); +0.233 ns slow, +0.147 ns typical | route-15 sign-off, d4e7362 |
-| slew, capacitance, fanout | Liberty's and the SDC's | electrical passes, 19 of 19 items, at every corner and mode | route-15 sign-off, d4e7362 |
-| clock-pin slew at the typical corner, port skew | 150 ps; 300 ps of the mean | clocks pass (19 of 19 items; sign-off's clock slew figure 106 ps); eight registers listed as clocked apart (three falling-edge, five on the pad branch) | route-15 sign-off, d4e7362 |
-| port budgets, constraints and exceptions | as the limits | sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3, corners 12 of 12 | route-15 sign-off, d4e7362 |
-| parasitics of every loaded net | all | the eight analog terminal nets reported partly annotated, each without its bond pad cover cell's pin (the 'tool:' item, open); `make analog-spef` stands in and passes: the port, pad and converter pins of all eight at every corner | route-15 sign-off, d4e7362 |
-| utilization | 53% | 51.8% at placement; 53.9% of the core with macros at the end (sign-off's figure) | route-15 (`make check-floorplan`; sign-off), d4e7362 |
-| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2, core 1,770 um | route-15 (`make check-floorplan`), d4e7362 |
-| global-route overflow, router markers, antennas | 0 | overflow 0 in the base's and both ECO rounds' global routes; 0 router markers; antenna passes | route-15 sign-off, d4e7362 |
-| routing (opens, shorts), LVS | clean | routing 6 of 6, LVS 27 of 27 (with the `afe_fill` cell) | route-15 sign-off, d4e7362 |
-| DRC (KLayout, main, density and extra rules) | clean | drc passes, 3 of 3 items, 0 violations (818 bond-pad markers inside black boxes, which sign-off does not count) | route-15 sign-off, d4e7362 |
-| static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.42% (5.05 mV), VSS 0.35% (4.26 mV); the converter's avss 0.56% (sign-off) | route-15 sign-off, d4e7362 |
-| current per grid segment | technology LEF's DC limits | pass (worst: a Metal1 VDD rail at 34.2% of its limit) | route-15 (`make ir-limits`), d4e7362 |
-| full-load power (sign-off workload, typical) | recorded | 136.8 mW in all, of which 98.1 mW in the pads, 13.8 mW clock, 7.6 mW in the SRAMs and 1.2 mW leakage (sign-off's figures) | route-15 sign-off, d4e7362 |
-| idle power | at most 15% of full load (release 1.1 goal: 12%, with full load at most 37.38 mW) | 4.7% (1.485 of 31.714 mW of standard-cell power); release 1.0: 14.9% (5.586 of 37.383 mW) | route-15 (`make idle-power`), d4e7362; equal to route-13's |
-| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 13.3% (16,446 of 123,835 um, after the ECO); release 1.0: 32.8% (52,586 of 160,300 um); goal not met | route-15 (flow's final report, clock_wire.rpt, equal to route-13's), d4e7362 |
-| scan shift, four chains | pass | pass: 881 flops in each chain at 50 ns | route-15 (`make scan-shift`), d4e7362 |
-| four-state reset check | no unknown control output | passes on the RTL and the routed netlist | route-15 (`make xcheck`), d4e7362 |
-| capture-mode timing | >= 0 | setup +4.32 ns and hold +0.199 ns at the slow corner; setup +10.22 ns and hold +0.077 ns at the fast corner | route-15 (`make capture-timing`), d4e7362 |
-| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | size check passes (2 of 2, at most 62,000 core cells); 33,786 logic cells and 45,175 placed cells at the end; 42,615 cells in synthesis | route-15 sign-off, d4e7362 |
+| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 (`bench_hop_cycles`) | route-16 sign-off, 6bc9064 |
+| bench runs on the RTL | all pass | bench passes, 17 of 17 items: 12 runs, `+test=midreset` and `+test=keep` among them; 37.0 s of RTL simulation, a wall-clock figure taken beside sign-off's other checks (22.5 s in route-15 with the same bench; sign-off advises under 40 s) | route-16 sign-off, 6bc9064 |
+| coverage | 90% of lines and branches | coverage passes, 3 of 3 items (99.2% of lines, 98.4% of branches) | route-16 sign-off, 6bc9064 |
+| mutants | as the lock's bars | mutants pass, 2 of 2 items (96.7% killed, 85% of control mutants); the four survivors (21, 93, 106, 108) are each proved to change no output by a project proof (Release 1.2) | route-16 sign-off, 6bc9064 |
+| gate simulation, equivalence, RTL match, crossings, structure | pass | gate simulation 24 of 24 (the twelve runs on both netlists), equivalence 6 of 6, RTL match 7 of 7, crossings 16 of 16, structure 6 of 6 | route-16 sign-off, 6bc9064 |
+| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.165 ns (func; `u_cmul.re_negative_q[3]` to `u_cmul.sum_im_q[13]` in complex multiplier 0); shift +4.35 ns | route-16 sign-off, 6bc9064 |
+| hold, every corner and mode | >= 0 | +0.106 ns at the fast corner (func and shift); +0.233 ns slow, +0.147 ns typical | route-16 sign-off, 6bc9064 |
+| slew, capacitance, fanout | Liberty's and the SDC's | electrical passes, 19 of 19 items, at every corner and mode | route-16 sign-off, 6bc9064 |
+| clock-pin slew at the typical corner, port skew | 150 ps; 300 ps of the mean | clocks pass (19 of 19 items; sign-off's clock slew figure 106 ps); eight registers listed as clocked apart (three falling-edge, five on the pad branch) | route-16 sign-off, 6bc9064 |
+| port budgets, constraints and exceptions | as the limits | sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3, corners 12 of 12 | route-16 sign-off, 6bc9064 |
+| parasitics of every loaded net | all | the eight analog port nets reported partly annotated, each without its bond pad cover cell's pin (the 'tool:' item, open); the four new converter nets from `padres` are fully annotated; `make analog-spef` stands in and passes all twelve analog terminal nets (ports, pad, `padres` and converter pins) at every corner | route-16 sign-off, 6bc9064 |
+| utilization | 53% | 51.8% at placement; 53.9% of the core with macros at the end (sign-off's figure) | route-16 (`make check-floorplan`; sign-off), 6bc9064 |
+| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2, core 1,770 um | route-16 (`make check-floorplan`), 6bc9064 |
+| global-route overflow, router markers, antennas | 0 | overflow 0 in the base's and both ECO rounds' global routes; 0 router markers; antenna passes | route-16 sign-off, 6bc9064 |
+| routing (opens, shorts), LVS | clean | routing 6 of 6, LVS 27 of 27 (with the `afe_fill` cell), the four `padres` connections included | route-16 sign-off, 6bc9064 |
+| DRC (KLayout, main, density and extra rules) | clean | drc passes, 3 of 3 items, 0 violations (818 bond-pad markers inside black boxes, which sign-off does not count) | route-16 sign-off, 6bc9064 |
+| static IR drop per rail | 3% | ir passes; `make ir-limits`: VDD 0.42% (5.05 mV), VSS 0.35% (4.26 mV); the converter's avss 0.56% (sign-off) | route-16 sign-off, 6bc9064 |
+| current per grid segment | technology LEF's DC limits | pass (worst: a Metal1 VDD rail at 34.2% of its limit) | route-16 (`make ir-limits`), 6bc9064 |
+| full-load power (sign-off workload, typical) | recorded | 104.1 mW in all, of which 65.4 mW in the pads, 13.8 mW clock, 7.6 mW in the SRAMs and 1.2 mW leakage (sign-off's figures); release 1.2: 136.8 mW with 98.1 mW in the pads (the pad figure is an artefact of open `padres` pins, Release 1.3) | route-16 sign-off, 6bc9064 |
+| idle power | at most 15% of full load (release 1.1 goal: 12%, with full load at most 37.38 mW) | 4.7% (1.485 of 31.714 mW of standard-cell power); release 1.0: 14.9% (5.586 of 37.383 mW) | route-16 (`make idle-power`), 6bc9064; equal to route-13's and route-15's |
+| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 13.3% (16,446 of 123,835 um, after the ECO); release 1.0: 32.8% (52,586 of 160,300 um); goal not met | route-16 (flow's final report, clock_wire.rpt, equal to route-13's), 6bc9064 |
+| scan shift, four chains | pass | pass: 881 flops in each chain at 50 ns | route-16 (`make scan-shift`), 6bc9064 |
+| four-state reset check | no unknown control output | passes on the RTL and the routed netlist | route-16 (`make xcheck`), 6bc9064 |
+| capture-mode timing | >= 0 | setup +4.32 ns and hold +0.199 ns at the slow corner; setup +10.22 ns and hold +0.077 ns at the fast corner | route-16 (`make capture-timing`), 6bc9064 |
+| metal-only change on release 1.2's database (release 1.3's own targets) | no cell added, removed, resized or moved; at most the eight nets of the four microphone pads rerouted; every layer but Metal3 unchanged | frozen passes, 21 of 21 items (ports, netlist with the thirteen touched names excepted, clock tree, placement, base layers, pins, outline, and Metal1, Metal2, Metal4, Metal5, TopMetal1, TopMetal2 and every via layer); goals: 0 cells added, removed, resized and moved, 8 nets rerouted | route-16 sign-off, 6bc9064 |
+| sealed GDS against release 1.2's | no difference on any layer below Metal1, nor on passivation, pad opening and MIM | `make gds-compare` passes: every such layer equal; one mask changes, Metal3 (187.38 um2 in (383.49, 320.00; 804.20, 329.00) um) | route-16 (`make gds-compare`), 6bc9064 |
+| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | size check passes (2 of 2, at most 62,000 core cells); 33,786 logic cells and 45,175 placed cells at the end; 42,615 cells in synthesis | route-16 sign-off, 6bc9064 |
 
 Figures rest on the SRAMs' and the converter's abstract views; the
 converter's supply current (1 mA) is an estimate of its views. The flow's
 own figures use its nominal extraction, so they are estimates; sign-off
-extracts its own. doc/results.rst holds route-15's whole sign-off, by mode
+extracts its own. doc/results.rst holds route-16's whole sign-off, by mode
 and corner.
 
 ## Release 1.0
@@ -207,8 +220,10 @@ bench. **Its figures come from commit d4e7362** (route-15: `make signoff
 SIGNOFF_ARGS='-j 8 --record'` from a clean checkout, in one piece, 2 h 02
 min, status 0), with `signoff run --release` and `make handoff
 handoff-check` on the same database. The RTL, the flow and the layout are
-release 1.1's. The release is the commit that carries this README; releases
-1.1 (330c8b7) and 1.0 (102ca41) stay as they were.
+release 1.1's. The release is commit 609d696; releases 1.1 (330c8b7) and
+1.0 (102ca41) stay as they were. Its sign-off configuration is
+signoff/wola_chip.toml, which now takes its shared settings from
+signoff/wola_chip_common.toml.
 
 - Whole sign-off: **SIGNOFF OPEN**, 28 checks passed, open: parasitics on
   its 'tool:' row, as in releases 1.0 and 1.1 (runs/signoff-route-15.rst).
@@ -247,9 +262,112 @@ figures but the run times):
 | the idle-power check compiles the bench with its include folders from design.json | e2f8f51 | bench in two files | route-14's run failed at this compile (status 2); in route-15 it passes with route-13's figures (4.7%) |
 | layout figures | none | route-13 | unchanged: the same routed base (sha1 a99d3c1c...), ECO rounds with the same checks (setup +0.165, hold +0.103 ns in round 2) |
 
+## Release 1.3
+
+Release 1.3 moves the four microphone inputs behind the analog pads'
+secondary protection. Until release 1.2 every analog terminal joined the
+`pad` pin of its `sg13g2_IOPadAnalog` cell, so the kit's series resistor
+(`rppd`, 586.9 ohm) and the small diodes behind `padres` were unused and the
+converter had to bring its own resistor and diodes ahead of every gate. The
+microphone inputs are high-impedance inputs into the converter's
+preamplifier gates, the kind of pin that stage is made for, so each chip port
+stays on `pad` and the converter's pin now joins `padres` by a net of its own
+(`afe_mic0_p` and the like). `vref`, `mic_bias`, `rcv_p`, `rcv_n` and the
+analog supplies stay on `pad`, since the resistor would load the reference,
+drop the bias supply and take part of the receiver drive. The integration
+notes (Pad protection) give each pad's pin with its reason and the cost from
+the kit's own views (`make pad-protection`): 3.10 nV/sqrt(Hz) of thermal
+noise at 25 C and 3.60 at 125 C, 0.34 and 0.39 uV rms up to 12 kHz, a pole
+above 520 MHz with the converter pin's 0.5 pF and the route's 12.5 fF, and
+at most 2.5 nA of diode leakage at 125 C (1.5 uV across the resistor). The
+converter's views give no input noise figure to set these against.
+
+**Its figures come from commit 6bc9064** (route-16, above). It is a
+metal-only ECO on release 1.2's final database, as the requirements ask of an
+ECO: the frozen design's RTL and scripts stay as they are, and the ECO is a
+script on their database, with its RTL change as a patch in eco/ and a
+sign-off configuration of its own (signoff/wola_chip_eco.toml, with the same
+limits, a `[frozen]` table and its own goals).
+
+- RTL freeze: commit 139241b adds eco/padres.patch, the one RTL change.
+  Nothing else in the RTL, the bench or the cases changes.
+- Base: `make padres-eco` prints the checksum of eco/6_final.odb and stops
+  unless it is release 1.2's. Route-16 printed
+  `edc8bd95ad9f6a9861c51229d1b66dd0de07a01d`, the same database as
+  route-14's and route-15's, rebuilt from this checkout's rtl/ and scripts.
+- The ECO stage (flow/padres_eco.tcl, variant `padres`) keeps each
+  microphone port's first 3 um of wire on `pad`, where its terminal lies,
+  and draws the converter's net from the 0.5 um Metal3 edge of `padres` at
+  that width to a 2 um jog 2 um above the port's stub, from where it follows
+  release 1.2's route. No router runs and no cell moves. The flow's final
+  report, GDS, seal ring and fill then run as for release 1.2, and the
+  project's metal fill keeps its clearance from the new wires.
+- The database against release 1.2's (sign-off's `frozen`): ports,
+  netlist but for the thirteen names that the change touches (the four
+  microphone ports, their pads and bond pads, and `u_afe`), clock tree,
+  placement, base layers, pins, outline, and the wires, vias and fill of
+  every layer but Metal3 are unchanged; 0 cells added, removed, resized or
+  moved, and 8 nets rerouted.
+- The sealed GDS against release 1.2's (`make gds-compare`, against the
+  sealed GDS that the same make rebuilt from release 1.2's database, which
+  equals route-15's file on every layer): every layer below Metal1 (Activ,
+  GatPoly, Cont, implants, wells and markers, fill included) and the
+  passivation, pad opening and MIM layers are equal, and metal differs only
+  in a window beside the four pads (346, 300 to 824, 363 um). The masks that
+  change:
+
+| mask | change | why |
+|---|---|---|
+| Metal3 | 187.38 um2 of difference in (383.49, 320.00; 804.20, 329.00) um: 178.92 um2 of drawn metal (the four jogs and the removed 2 um of each old route) and 234.72 um2 of fill datatype | the new wires are Metal3, from the pads' Metal3 edge of `padres`, and the metal fill is redrawn round them |
+
+  Every other mask is unchanged: Metal1, Metal2, Metal4, Metal5, TopMetal1,
+  TopMetal2, Via1 to Via4, TopVia1 and TopVia2, and every front-end layer.
+  `make gds-compare-bad`, which moves one Activ fill square by 0.1 um in a
+  copy, was seen to make the compare fail on that layer alone
+  (runs/gds-compare-bad.rst).
+
+Each figure before (route-15, release 1.2 at d4e7362) and after (route-16,
+release 1.3 at 6bc9064):
+
+| figure | release 1.2 (route-15) | release 1.3 (route-16) | why |
+|---|---|---|---|
+| setup and hold, every mode and corner | func slow setup +0.165 ns, fast hold +0.106 ns, and the rest as in Release 1.1 | unchanged, every slack to the picosecond | the analog nets carry no timing arc |
+| electrical, clocks, port budgets, crossings | pass | unchanged | as above |
+| static IR drop, current limits | VDD 0.42%, VSS 0.35%, avss 0.56%; worst segment 34.2% | unchanged | the analog nets carry no current |
+| idle power (standard cells) | 4.7%, 1.485 of 31.714 mW | unchanged | no standard cell changes |
+| full-load power (sign-off) | 136.8 mW, of which 98.1 mW in the pads | 104.1 mW, of which 65.4 mW in the pads | below |
+| wire length | 2,692,216 um, Metal3 1,059,144 um | 2,692,301 um, Metal3 1,059,228 um | 84.6 um of new Metal3 |
+| wire capacitance, slow corner | 514.930 pF | 514.939 pF | the routes from `padres` |
+| parasitics (sign-off) | 8 analog port nets partly annotated ('tool:' row) | the same 8 port nets; the 4 converter nets from `padres` fully annotated | below |
+| analog parasitics (`make analog-spef`) | 8 nets | 12 nets, all pass; the converter nets 8.4 to 12.5 fF, each port stub 0.26 fF | |
+| routing, LVS, drc, antenna, grid | pass | pass, with the four `padres` connections | |
+| mutants (sign-off's draw) | 96.7%, 85% of control; survivors 21, 93, 106, 108 | the same draw, the same figures and survivors on the same lines | the patch changes no mutated line |
+| bench, gate simulation, coverage, equivalence, RTL match | pass | pass on the patched RTL | |
+
+Full-load power falls by 32.7 mW, exactly four times the 8.17 mW that
+sign-off's power report gave each of the twelve analog pads in release 1.2.
+That figure is switching power charged to the pad's open `padres` pin, which
+has no activity from the bench and whose Liberty capacitance is the kit's
+15 pF placeholder. Once the four microphone pads' `padres` joins a net, the
+bench's activity (none) applies and their share goes. The other eight analog
+pads still carry it (65.4 mW), so sign-off's pad power is an artefact of the
+views, not a real load, in both releases.
+
+The parasitics 'tool:' row was read again after the ECO. It names the same
+eight port nets as before (`mic0_p`, `mic0_n`, `mic1_p`, `mic1_n`, `vref`,
+`mic_bias`, `rcv_p`, `rcv_n`): each microphone port net now holds only the
+stub from the pad pin to its terminal, and still has a wire, so its bond
+pad's pin is still counted. The four new nets are fully annotated.
+
 ## What is closed and what is open
 
-Closed for release 1.2 (figures from route-15 at d4e7362): the
+Closed for release 1.3 (figures from route-16 at 6bc9064): the
+metal-only ECO that moves the four microphone inputs to each pad's `padres`
+(eco/padres.patch, flow/padres_eco.tcl), on release 1.2's database with its
+checksum checked, its own sign-off configuration with a `[frozen]` table and
+goals, the GDS compare against release 1.2's with its bad-input run, and the
+pads' protection and its cost from the kit's views in the integration notes
+(`make pad-protection`); and, as in release 1.2, the
 specification, the interface specification (now also the clk edge at which a
 host write lands against a chip reset, the working banks through both
 resets, and when the core reset can meet what), the pad order, the
@@ -279,22 +397,25 @@ and unit, the current-limit, capture-timing and analog-parasitics scripts;
 the hand-off views and their read-back check; setup, hold, the electrical
 limits, the clock checks, drc, LVS and every other sign-off check but the
 'tool:' row, at every corner and mode, in one `make signoff` from a clean
-checkout (route-15, status 0). CI
-(`.ci/run`) passed on a clean clone of 0180f34 with an empty HOME in 14
-minutes; the commit after it changes only this line.
+checkout (route-16, status 0). CI (`.ci/run`) passed on a clean clone of
+920a85f with an empty HOME in 16 minutes; the commits after it change only
+documents and records.
 
 Open:
 
-- Sign-off reports the eight analog terminal nets partly annotated at every
+- Sign-off reports the eight analog port nets partly annotated at every
   corner: the pin left without parasitics is that of the bond pad's cover
   cell (`IO_BOND_u_pad_mic0_p/pad` and the like), which joins the pad's own
   pin by abutment, while the SPEF holds each net's port, pad pin and
   converter pin. Sign-off passes nets whose pins all lie on pad and cover
   cells and that have no wire (the digital pads), but each analog net has a
-  wire to the converter, so its cover-cell pin is counted. The pending row
-  starts with 'tool:'; tried again with sign-off 1.6d on route-9, route-10,
-  route-11, route-13, route-14 and route-15, with the same result. `make analog-spef`
-  stands in and passes. This keeps sign-off at SIGNOFF OPEN and the release
+  wire to the converter, so its cover-cell pin is counted. After release
+  1.3's ECO each microphone port net keeps only a 3 um stub to its
+  terminal, which is still a wire, so the same eight nets are named, and
+  the four new converter nets are fully annotated. The pending row starts
+  with 'tool:'; tried again with sign-off 1.6d on route-9, route-10,
+  route-11, route-13, route-14, route-15 and route-16, with the same
+  result. `make analog-spef` stands in and passes all twelve analog nets. This keeps sign-off at SIGNOFF OPEN and the release
   bars at SIGNOFF FAIL: the design is not signed off.
 - Sign-off's own mutant analysis still counts 21, 93, 106 and 108 as
   survivors, since it does not read the project's proofs. Each is proved
@@ -310,13 +431,14 @@ Open:
   prove, partly in a cycle of proofs that each depend only on earlier
   clock edges.
 - The clock wire goal of release 1.1 (at most 10% beyond the nets' boxes) is
-  missed: 13.3% in route-13, route-14 and route-15 (the same layout), against 32.8% in
+  missed: 13.3% in route-13 to route-16 (the same clock tree), against 32.8% in
   release 1.0, after the four trials described under Release 1.1.
 - The bench's RTL simulation figure is a wall-clock time: 35.6 s in
-  route-14 and 22.5 s in route-15, with the same bench. Judged by the
-  higher figure it is under the 40 s that sign-off advises with 4.4 s left
-  for later runs; the twelve runs are sign-off's limit, so a later case must
-  join an existing run.
+  route-14, 22.5 s in route-15 and 37.0 s in route-16, with the same bench
+  (route-16 ran it beside sign-off's other checks at 8 threads). Judged by
+  the highest figure it is under the 40 s that sign-off advises with 3.0 s
+  left for later runs; the twelve runs are sign-off's limit, so a later
+  case must join an existing run.
 - Weaknesses found on the way:
   - Setup before the ECO is worse than in release 1.0 (-0.76 ns against
     -0.26 ns in the flow's report): placement repair buffers sit just below
@@ -330,9 +452,30 @@ Open:
     round 1 added 378 delay cells on route-11's base.
   - The analog pads' diodes join each analog pin to `iovdd`, so a live
     `avdd` with `iovdd` down feeds the I/O ring; the integration notes ask
-    the board to bring `iovdd` up no later than `avdd`. The terminals reach
-    the converter with no series resistance, so the converter must bring its
-    own secondary protection.
+    the board to bring `iovdd` up no later than `avdd`. Eight terminals
+    (`vref`, `mic_bias`, `rcv_p`, `rcv_n` and the supplies) still reach the
+    converter with no series resistance, so the converter must bring its own
+    secondary protection there. On the four microphone inputs the kit's
+    secondary diodes go to `iovdd` and `iovss`, so they hold `padres` within
+    a diode drop of the 3.3 V rails, not of `avdd`; where the preamplifier's
+    gates cannot stand that, the converter must still limit the level.
+  - Sign-off's `frozen` check names a changed connection by its instance,
+    so its exceptions hold `u_afe` whole: the converter's other pins are not
+    held by that item. Equivalence, the RTL match and LVS, which compare
+    every connection, pass.
+  - Sign-off's full-load power charges 8.17 mW to each analog pad whose
+    `padres` is open (the kit's 15 pF placeholder capacitance with a default
+    activity), 65.4 mW for the eight left in release 1.3; the figure is not a
+    real load (Release 1.3).
+  - Until commit f2c1b2f the three fill scripts stopped with `raise
+    SystemExit("...")`, which `klayout -b` ends with status 0, so a fill step
+    that could not run would have passed make; no such failure was seen in
+    the recorded runs, whose sign-off drc and density passed.
+  - The GDS compare does not compare text labels.
+  - The final DEF lists the four new converter nets, like the eight analog
+    port nets before them, without their pad and converter pins, which are
+    marked special; the database, the netlist and the SPEF carry them. A
+    tool that reads the DEF alone sees the analog nets unconnected.
   - The fill band round the converter was tested on a copy of route-11's
     layout with a stand-in converter merged (the kit's fill-rule tables gave
     0 markers against 1,408); in route-13 sign-off's drc, with the converter
@@ -370,7 +513,7 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-test, the multiplier's unit test, the saturation-bit proof, the mutant proofs of the gain write-through, the multiplier units' load, bank 2's read hit and the access gate's reset term (about five minutes), the analog-parasitics check's self-test, then `signoff run --only lock,design,bench,coverage,mutants` (the test command) |
+| `make test` | model self-test, the multiplier's unit test, the saturation-bit proof, the mutant proofs of the gain write-through, the multiplier units' load, bank 2's read hit and the access gate's reset term (about five minutes), the analog-parasitics check's self-test, then release 1.3's RTL and `signoff run signoff/wola_chip_eco.toml --only lock,design,bench,coverage,mutants` (the test command) |
 | `make mutant-proof-drain` | the proof that the sequencer's drain-exponent mutant changes no output (SymbiYosys, about ten minutes; outside `make test`) |
 | `make mutant-proof-status-mem-req` | the seven proofs that the status gate's enable without `mem_req_q` changes no output (about three and a half minutes; outside `make test`) |
 | `make scratch-runs` | the bench on copies of the repository with one edit each from tests/scratch_edits.tsv, gate enable terms and mutants, with the runs that fail (about 17 minutes at `SCRATCH_ARGS="-j 3"`) |
@@ -378,12 +521,16 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place`, `make route`, `make finish` | the flow with OpenROAD-flow-scripts, into build/flow (variant `base`) |
 | `make datapath-image` | the placed datapath, each complex multiplier in its own colour |
 | `make eco`, `make sealed-gds` | the post-route ECO in rounds (variants `eco_round_1`, `eco_round_2`, the kept one copied to `eco`), then seal ring and fill |
-| `make signoff` | the sealed GDS, then `signoff run signoff/wola_chip.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make eco-rtl`, `make eco-synth` | release 1.3's RTL: rtl/ with eco/padres.patch in build/eco/rtl, with its design file, and its synthesis (variant `eco_rtl`) |
+| `make padres-eco`, `make padres-image` | release 1.3's metal-only ECO on release 1.2's database after its checksum check (variant `padres`), with its final report, GDS, seal and fill; the four pads close up |
+| `make gds-compare`, `make gds-compare-bad` | release 1.3's sealed GDS against release 1.2's, layer by layer and by mask (about five minutes); the same on a copy with one Activ shape moved, which must fail |
+| `make pad-protection` | resistor, noise, pole and leakage of the analog pad's secondary stage from the kit's netlists and models (ngspice) |
+| `make signoff` | release 1.2's database and sealed GDS, release 1.3's ECO and synthesis, then `signoff run signoff/wola_chip_eco.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make handoff`, `make handoff-check HANDOFF_DIR=build/handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each mode into build/handoff, then each read back once |
 | `make results RUN=... COMMIT=...` | doc/results.rst from a whole sign-off's output |
 | `make pad-table` | doc/pads.rst from flow/pads.tsv, the one pad list that the ring and the floorplan check read |
 | `make ci-place check-floorplan early` | the flow's constraint and supply checks, the floorplan, pad-order and scan check, and `signoff --early` |
-| `make xcheck scan-shift idle-power ir-limits capture-timing analog-spef` | the project's own checks on the final netlist and sign-off's extraction; idle-power also splits each window's power by clock branch and by unit |
+| `make xcheck scan-shift idle-power ir-limits capture-timing analog-spef` | the project's own checks on release 1.3's RTL and final netlist and sign-off's extraction; idle-power also splits each window's power by clock branch and by unit |
 | `make bank-row-image` | the placed lower bank row with the channel above it |
 
 | folder | contents |
@@ -396,5 +543,6 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | views/afe/ | the converter's LEF and Liberty with their generators |
 | flow/ | ORFS configuration and the project's Tcl hooks |
 | scripts/, tests/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits, pending items |
+| signoff/ | sign-off configurations (release 1.2's design, release 1.3's ECO, and their shared settings), locked limits, pending items |
+| eco/ | release 1.3's RTL change, as a patch that make applies to a copy of rtl/ |
 | runs/ | run table and records |
