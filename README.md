@@ -274,8 +274,11 @@ preamplifier gates, the kind of pin that stage is made for, so each chip port
 stays on `pad` and the converter's pin now joins `padres` by a net of its own
 (`afe_mic0_p` and the like). `vref`, `mic_bias`, `rcv_p`, `rcv_n` and the
 analog supplies stay on `pad`, since the resistor would load the reference,
-drop the bias supply and take part of the receiver drive. The integration
-notes (Pad protection) give each pad's pin with its reason and the cost from
+drop the bias supply and take part of the receiver drive. On the four
+microphone pins the converter no longer needs a series resistor of its own,
+but it still needs its diodes to `avdd` and `avss`, since the kit's diodes go
+to the 3.3 V I/O rails (a finding of the change's review, in
+doc/design_review.rst). The integration notes (Pad protection) give each pad's pin with its reason and the cost from
 the kit's own views (`make pad-protection`): 3.10 nV/sqrt(Hz) of thermal
 noise at 25 C and 3.60 at 125 C, 0.34 and 0.39 uV rms up to 12 kHz, a pole
 above 520 MHz with the converter pin's 0.5 pF and the route's 12.5 fF, and
@@ -397,9 +400,9 @@ and unit, the current-limit, capture-timing and analog-parasitics scripts;
 the hand-off views and their read-back check; setup, hold, the electrical
 limits, the clock checks, drc, LVS and every other sign-off check but the
 'tool:' row, at every corner and mode, in one `make signoff` from a clean
-checkout (route-16, status 0). CI (`.ci/run`) passed on a clean clone of
-920a85f with an empty HOME in 16 minutes; the commits after it change only
-documents and records.
+checkout (route-16, status 0). CI (`.ci/run`) passed on clean clones of
+920a85f and 5849807 with an empty HOME, in 16 minutes each; the commit
+after them changes only this README.
 
 Open:
 
