@@ -1,8 +1,6 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/wola_chip.toml
-# release 1.3: the metal-only ECO and its RTL (flow/padres.mk)
-RELEASE_CONFIG := signoff/wola_chip_eco.toml
 BUILD := build
 
 .PHONY: all test cases model-test cmul-test afe-views pad-table results bench mutants mutant-proofs mutant-proof-drain mutant-proof-cmul-load mutant-proof-bank-read-hit mutant-proof-gain-write-through mutant-proof-access-reset-open mutant-proof-status-mem-req early signoff clean
@@ -32,11 +30,11 @@ cmul-test:
 	  tests/cmul_tb.sv rtl/booth_sum.sv rtl/cmul.sv
 	$(BUILD)/cmul_test/Vcmul_tb
 
-bench: eco-rtl
-	signoff run $(RELEASE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants: eco-rtl
-	signoff run $(RELEASE_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
 # a surviving mutant of the butterfly's saturation test, proved to change no output; bit 15 does
 # change the test, so the same proof must fail there
@@ -157,14 +155,12 @@ mutant-proof-status-mem-req:
 test: model-test cmul-test mutant-proofs mutant-proof-cmul-load mutant-proof-bank-read-hit mutant-proof-gain-write-through \
   mutant-proof-access-reset-open
 	$(PYTHON) tests/analog_spef_test.py
-	$(MAKE) --no-print-directory eco-rtl
-	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/protection.mk
-include scripts/gds_compare.mk
 
 # constraints and taps on the placed chip
 early: place
@@ -172,12 +168,12 @@ early: place
 
 # every check of the routed chip, then the project's own; all run, and any failure fails the target
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv from this run)
-SIGNOFF_OUT := $(BUILD)/signoff/wola_chip_eco
+SIGNOFF_OUT := $(BUILD)/signoff/wola_chip
 SIGNOFF_ARGS ?=
-signoff: padres-eco eco-synth sealed-gds
+signoff: sealed-gds
 	status=0; \
-	signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan xcheck scan-shift idle-power ir-limits capture-timing analog-spef gds-compare pad-protection; do \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	for check in check-floorplan xcheck scan-shift idle-power ir-limits capture-timing analog-spef pad-protection; do \
 	  $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	done; \
 	exit $$status

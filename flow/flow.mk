@@ -5,9 +5,9 @@ FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wola_chip/$(FLOW_VARIANT)
 ECO_VARIANT = eco
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wola_chip/$(ECO_VARIANT)
-# what make signoff and make handoff take: release 1.3's ECO (flow/padres.mk)
-RELEASE_VARIANT = padres
-RELEASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wola_chip/$(RELEASE_VARIANT)
+# what make signoff and make handoff take: the post-route ECO's kept round
+RELEASE_VARIANT = $(ECO_VARIANT)
+RELEASE_RESULTS = $(FINAL_RESULTS)
 RELEASE_GDS = $(RELEASE_RESULTS)/6_final_sealed.gds
 
 FLOW_CORES ?= 8
@@ -194,4 +194,3 @@ handoff: $(RELEASE_GDS)
 	  cp $(WOLA_ROOT_DIR)/constraints/$$mode.sdc $(HANDOFF)/wola_chip_$$mode.sdc; \
 	done
 
-include $(WOLA_FLOW_DIR)/padres.mk

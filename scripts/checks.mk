@@ -1,11 +1,11 @@
 CHECKS_WORK ?= $(or $(BUILD),build)/checks
-NETLIST ?= $(or $(RELEASE_RESULTS),build/flow/results/ihp-sg13g2/wola_chip/padres)/6_final.v
+NETLIST ?= $(or $(RELEASE_RESULTS),build/flow/results/ihp-sg13g2/wola_chip/eco)/6_final.v
 
 .PHONY: xcheck scan-shift
 
-# four-state reset check, on the release's RTL and on a netlist
-xcheck: eco-rtl
-	CHECKS_WORK=$(CHECKS_WORK) scripts/xcheck.sh rtl build/eco/rtl
+# four-state reset check, on the RTL and on a netlist
+xcheck:
+	CHECKS_WORK=$(CHECKS_WORK) scripts/xcheck.sh rtl
 	CHECKS_WORK=$(CHECKS_WORK) scripts/xcheck.sh netlist $(NETLIST)
 
 # flush of the four scan chains

@@ -1,7 +1,7 @@
 CHECKS_WORK ?= $(or $(BUILD),build)/checks
-NETLIST ?= $(or $(RELEASE_RESULTS),build/flow/results/ihp-sg13g2/wola_chip/padres)/6_final.v
-FINAL_DEF ?= $(or $(RELEASE_RESULTS),build/flow/results/ihp-sg13g2/wola_chip/padres)/6_final.def
-SIGNOFF_OUT ?= $(or $(BUILD),build)/signoff/wola_chip_eco
+NETLIST ?= $(or $(RELEASE_RESULTS),build/flow/results/ihp-sg13g2/wola_chip/eco)/6_final.v
+FINAL_DEF ?= $(or $(RELEASE_RESULTS),build/flow/results/ihp-sg13g2/wola_chip/eco)/6_final.def
+SIGNOFF_OUT ?= $(or $(BUILD),build)/signoff/wola_chip
 POWER_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 CAPTURE_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 CAPTURE_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef

@@ -1,7 +1,7 @@
 include = ["signoff/wola_chip.limits.toml", "signoff/wola_chip_common.toml"]
 design = "design.json"
 
-# release 1.2: the synthesized netlist of the flow, and the finished chip after the post-route ECO
+# the synthesized netlist of the flow, and the finished chip after the post-route ECO
 [vars]
 synthesis = "build/flow/results/ihp-sg13g2/wola_chip/base"
 results = "build/flow/results/ihp-sg13g2/wola_chip/eco"
