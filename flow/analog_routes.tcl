@@ -3,6 +3,13 @@
 # marks every net on a pad's pad pin special, so the routers leave them alone,
 # and avdd and avss must never join the core grid.
 #
+# The four microphone inputs leave their pads from `padres`, behind each
+# pad's series resistor and secondary diodes, on nets of their own
+# (afe_mic0_p and the like); the microphone ports stay on the pads' `pad`
+# pins with no wire, as the digital ports do. `padres` reaches the pad's edge
+# as 0.5 um of Metal3, so the route leaves it at that width for 6 um and
+# steps up to 2 um once outside the pad.
+#
 # Every route is Metal3 in the band between the pad ring and the converter:
 # from the pad pin's core-side edge, along one lane, into the converter pin
 # square on. On the south edge each route turns once in the band below the
@@ -22,7 +29,7 @@ set tech [$block getTech]
 set ::analog_metal3 [$tech findLayer Metal3]
 proc to_dbu { value } { return [ord::microns_to_dbu $value] }
 
-set analog_nets {mic0_p mic0_n mic1_p mic1_n vref mic_bias rcv_p rcv_n avdd avss}
+set analog_nets {afe_mic0_p afe_mic0_n afe_mic1_p afe_mic1_n vref mic_bias rcv_p rcv_n avdd avss}
 # a session that redraws some of them names them first
 if { [info exists ::analog_route_nets] } { set analog_nets $::analog_route_nets }
 set supply_type {avdd POWER avss GROUND}
@@ -45,6 +52,10 @@ set west_lanes {
 }
 # south: every route turns at this distance below the core edge
 set south_turn 16.0
+
+# padres entry: its width and the height above the pad at which it widens
+set entry_width 0.5
+set entry_rise 6.0
 
 proc shapes_on { iterm layer_name } {
   set found {}
@@ -85,8 +96,8 @@ foreach net_name $analog_nets {
   }
   set width [to_dbu [expr { $net_name in {avdd avss} ? 8.0 : 2.0 }]]
   set west_width [to_dbu [expr { $net_name in {avdd avss} ? 5.0 : 2.0 }]]
-  set afe_iterm [$afe findITerm $net_name]
-  if { [$afe_iterm getNet] == "NULL" } {
+  set afe_iterm [$afe findITerm [regsub {^afe_} $net_name {}]]
+  if { [$afe_iterm getNet] != $net } {
     utl::error FLW 66 "u_afe/$net_name is on no net"
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -127,7 +138,17 @@ foreach net_name $analog_nets {
       set afe_x [expr { ($ax1 + $ax2) / 2 }]
       set turn_y [expr { [$core yMin] - [to_dbu $south_turn] }]
       set half [expr { $width / 2 }]
-      add_box $swire $net_name [expr { $pad_x - $half }] $py1 [expr { $pad_x + $half }] [expr { $turn_y + $half }]
+      set riser_y $py1
+      if { [[$iterm getMTerm] getName] == "padres" } {
+        if { $px2 - $px1 != [to_dbu $entry_width] } {
+          utl::error FLW 67 "[$pad getName]/padres is not $entry_width um wide on Metal3"
+        }
+        set riser_y [expr { [$pad_box yMax] + [to_dbu $entry_rise] }]
+        set entry_half [expr { ($px2 - $px1) / 2 }]
+        add_box $swire $net_name $px1 $py1 $px2 [expr { $riser_y + $entry_half }]
+        set riser_y [expr { $riser_y - $half }]
+      }
+      add_box $swire $net_name [expr { $pad_x - $half }] $riser_y [expr { $pad_x + $half }] [expr { $turn_y + $half }]
       run $swire $net_name $width $pad_x $turn_y $afe_x $turn_y
       add_box $swire $net_name [expr { $afe_x - $half }] [expr { $turn_y - $half }] [expr { $afe_x + $half }] $ay2
     } else {
