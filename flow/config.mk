@@ -93,10 +93,13 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Hold is repaired with 0.1 ns to spare: with 0.05 ns, routing took a
+# window SRAM's data input from +0.05 ns at global route to -0.04 ns
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -227,7 +227,7 @@ set_propagated_clock [all_clocks]
 # costs nothing against its 8.68 ns window.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -34,3 +34,20 @@ if { [llength $chained] > 0 } {
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100
 }
+
+# Repair places its buffers without regard to the macros, and the legalizer
+# would take a buffer on a bank to the bank's far side.
+source [file join [file dirname [info script]] cell_escape.tcl]
+escape_macros "placement repair"
+
+# The post-route ECO's rule, applied here: a macro input near its slew limit
+# gets a driver beside the pin, and a pad input with a slow edge, test_mode
+# among them, a tree of its own.
+source [file join [file dirname [info script]] input_drivers.tcl]
+estimate_parasitics -placement
+buffer_macro_inputs 0.36 place
+buffer_pad_inputs 0.9 place
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+report_worst_slack -max -digits 3
+

@@ -77,6 +77,12 @@ foreach macro [$block getInsts] {
 # Each register that a signal pad drives, or that drives a signal pad, is
 # fixed in the row nearest to that pad's core-side pin, so that a port path
 # holds no wire across the die and the tree clocks the pad registers alike.
+# tdm_dout's launch register is left to the placer, beside the rest of the
+# TDM port. At its pad in the north-east corner it hung on a TDM leaf that
+# ran 1,340 um beyond its box (route-16), and its clock came 4.65 ns after
+# the edge in shift and capture, while the TDM output leaves 25 ns for the
+# wire and the pad.
+set placer_registers {u_core.u_tdm.tdm_dout*}
 set pad_reach [ord::microns_to_dbu 80]
 proc centre_of_box { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -92,6 +98,7 @@ foreach pad [$block getInsts] {
     foreach other [$net getITerms] {
       set inst [$other getInst]
       if { ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [$inst getPlacementStatus] == "FIRM" } { continue }
+      if { [lsearch -glob $placer_registers [$inst getName]] >= 0 } { continue }
       set other_pin [[$other getMTerm] getName]
       if { ($pin == "p2c" && $other_pin == "D") || ($pin == "c2p" && $other_pin == "Q") } {
         lappend flops $inst
