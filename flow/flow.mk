@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(WOLA_FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place cts grt route finish check-floorplan ci-place place-image datapath-image bank-row-image
+.PHONY: synth floorplan place cts grt route finish check-floorplan check-floorplan-bad ci-place place-image datapath-image bank-row-image
 synth floorplan place:
 	$(ORFS) $@
 
@@ -36,6 +36,29 @@ check-floorplan: place
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=$(WOLA_FLOW_DIR)/config.mk \
 	  LIMITS=$(WOLA_ROOT_DIR)/signoff/wola_chip.limits.toml \
 	  openroad -no_init -exit $(WOLA_ROOT_DIR)/scripts/check_floorplan.tcl
+
+# The same check on a copy of the placed database without the TDM port's
+# spare cells. The target passes only if the check fails on that cluster.
+BAD_PLACE = $(FLOW_WORK)/checks/bad_spares
+check-floorplan-bad: place
+	mkdir -p $(BAD_PLACE)
+	printf '%s\n' 'read_db $(FLOW_RESULTS)/3_place.odb' 'set block [ord::get_db_block]' \
+	  'foreach net [$$block getNets] { if { [string match spare_tdm_* [$$net getName]] } { $$net setDoNotTouch 0 } }' \
+	  'set doomed {}' \
+	  'foreach inst [$$block getInsts] { if { [string match spare_tdm_* [$$inst getName]] } { lappend doomed $$inst } }' \
+	  'foreach inst $$doomed { $$inst setDoNotTouch 0; odb::dbInst_destroy $$inst }' \
+	  'puts "deleted [llength $$doomed] cells of the tdm cluster"' \
+	  'write_db $(BAD_PLACE)/3_place.odb' > $(BAD_PLACE)/delete_cluster.tcl
+	openroad -no_init -threads 4 -exit $(BAD_PLACE)/delete_cluster.tcl > $(BAD_PLACE)/delete_cluster.log 2>&1
+	CHECK_ODB=$(BAD_PLACE)/3_place.odb FLOW_CONFIG=$(WOLA_FLOW_DIR)/config.mk \
+	  LIMITS=$(WOLA_ROOT_DIR)/signoff/wola_chip.limits.toml \
+	  openroad -no_init -threads 4 -exit $(WOLA_ROOT_DIR)/scripts/check_floorplan.tcl > $(BAD_PLACE)/check.log 2>&1; \
+	status=$$?; grep -E '^FAIL|CHECK' $(BAD_PLACE)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL spare cluster tdm: no spare cells' $(BAD_PLACE)/check.log; then \
+	  echo "check-floorplan-bad: the check failed on the database without the TDM spares, as it must"; \
+	else \
+	  echo "check-floorplan-bad: the check did not fail on the database without the TDM spares"; exit 1; \
+	fi
 
 place-image: place
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_RESULTS)/3_place.png \

@@ -386,6 +386,7 @@ foreach inst [$block getInsts] {
 }
 set lengths {}
 set stitched 0
+set chained [dict create]
 for { set k 0 } { $k < 4 } { incr k } {
   set pad_in [$block findInst u_pad_scan_in$k]
   set pad_out [$block findInst u_pad_scan_out$k]
@@ -419,6 +420,7 @@ for { set k 0 } { $k < 4 } { incr k } {
     }
     if { $ended || $next == "" || [dict exists $visited $next] } { break }
     dict set visited $next 1
+    dict set chained $next 1
     incr length
     if { [falling_edge $next] } {
       if { $rising_seen } { set order_ok 0 }
@@ -440,6 +442,184 @@ for { set k 0 } { $k < 4 } { incr k } {
 set spread [expr { [llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1 }]
 report [expr { [llength $lengths] == 4 && $spread >= 0 && $spread <= 1 }] "scan balance" "lengths $lengths"
 report [expr { $stitched == $scan_flops && $scan_flops > 0 }] "scan coverage" "$stitched of $scan_flops scan flops in chains"
+
+# Spare cells against their plan: each cluster with exactly its planned
+# cells, its centre within 100 um of a cell of its unit, every gate input on a
+# tie cell of at most 8 loads, gates, ties and tie nets dont_touch, and every
+# spare flop tied the same way and in a chain.
+proc plain_name { inst } {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc is_register { inst } {
+  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
+proc unit_cells { block found } {
+  set cells {}
+  switch [lindex $found 0] {
+    cmul {
+      set cells [cmul_cells $block [lindex $found 1]]
+    }
+    registers {
+      foreach inst [$block getInsts] {
+        if { ![is_register $inst] } { continue }
+        set name [plain_name $inst]
+        set wanted 0
+        foreach pattern [lrange $found 1 end] {
+          if { [string index $pattern 0] == "!" } {
+            if { [string match [string range $pattern 1 end] $name] } { set wanted 0; break }
+          } elseif { [string match $pattern $name] } {
+            set wanted 1
+          }
+        }
+        if { $wanted } { lappend cells $inst }
+      }
+    }
+    pads {
+      foreach pad [$block getInsts] {
+        if { ![string match sg13g2_IOPad* [[$pad getMaster] getName]] } { continue }
+        foreach { pad_pin register_pin } { p2c D c2p Q } {
+          set iterm [$pad findITerm $pad_pin]
+          if { $iterm == "NULL" || [$iterm getNet] == "NULL" } { continue }
+          foreach other [[$iterm getNet] getITerms] {
+            if { [[$other getMTerm] getName] == $register_pin && [is_register [$other getInst]] } {
+              lappend cells [$other getInst]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# the tie cell that drives an input, and how many inputs it drives
+proc tie_of { iterm } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } { return {} }
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] && [regexp {^sg13g2_tie(lo|hi)$} [[[$other getInst] getMaster] getName]] } {
+      return [list [$other getInst] $net [expr { [llength [$net getITerms]] - 1 }]]
+    }
+  }
+  return {}
+}
+
+proc tie_fault { iterm } {
+  set tie [tie_of $iterm]
+  if { $tie == {} } { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] not on a tie cell" }
+  lassign $tie tie_inst net loads
+  if { $loads > 8 } { return "[$net getName] has $loads loads" }
+  if { ![$tie_inst isDoNotTouch] || ![$net isDoNotTouch] } { return "[$net getName] or its tie cell not dont_touch" }
+  return ""
+}
+
+set flow_dir [file dirname $::env(FLOW_CONFIG)]
+set spare_plan [file join $flow_dir spare_cells.tsv]
+set spare_limit [expr { 100 * $microns }]
+if { ![file readable $spare_plan] || ![file readable [file join $flow_dir datapath_cells.tcl]] } {
+  report 0 "spare cells" "no plan table $spare_plan or no datapath_cells.tcl beside it"
+} else {
+  source [file join $flow_dir datapath_cells.tcl]
+  set plan [open $spare_plan]
+  set kind_columns [lrange [split [gets $plan] \t] 2 end]
+  set plan_rows {}
+  while { [gets $plan line] >= 0 } {
+    if { [string trim $line] != "" } { lappend plan_rows [split $line \t] }
+  }
+  close $plan
+  set kinds [lmap column $kind_columns { regsub {^sg13g2_(.*)_[0-9]+$} $column {\1} }]
+
+  set spares [dict create]
+  foreach inst [$block getInsts] {
+    if { [regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind] } {
+      dict lappend spares $cluster [list $kind $inst]
+    }
+  }
+  set planned_clusters [lmap fields $plan_rows { lindex $fields 0 }]
+  set strays [lmap cluster [dict keys $spares] { if { $cluster in $planned_clusters } { continue }; set cluster }]
+  report [expr { [llength $plan_rows] > 0 && [llength $strays] == 0 }] "spare plan" \
+    "[llength $plan_rows] clusters planned, spare cells of unplanned clusters: [llength $strays] $strays"
+
+  foreach fields $plan_rows {
+    set cluster [lindex $fields 0]
+    set found [lindex $fields 1]
+    set planned [lrange $fields 2 end]
+    if { ![dict exists $spares $cluster] } {
+      report 0 "spare cluster $cluster" "no spare cells"
+      continue
+    }
+    set faults {}
+    set counts [dict create]
+    set sum_x 0.0
+    set sum_y 0.0
+    set cell_count 0
+    set flop_count 0
+    foreach entry [dict get $spares $cluster] {
+      lassign $entry kind inst
+      if { $kind in {tielo tiehi} } { continue }
+      dict incr counts $kind
+      incr cell_count
+      lassign [centre [$inst getBBox]] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      set master [$inst getMaster]
+      set column [lindex $kind_columns [lsearch $kinds $kind]]
+      if { $kind ni $kinds } {
+        lappend faults "[$inst getName] is of no planned kind"
+      } elseif { $kind == "flop" } {
+        incr flop_count
+        if { [$master findMTerm SCD] == "NULL" || [$master findMTerm RESET_B] == "NULL" } {
+          lappend faults "[$inst getName] is [$master getName], no scan flop with reset"
+        }
+        foreach pin {D RESET_B} {
+          set fault [tie_fault [$inst findITerm $pin]]
+          if { $fault != "" } { lappend faults $fault }
+        }
+        if { ![dict exists $chained $inst] } { lappend faults "[$inst getName] in no scan chain" }
+      } else {
+        if { [$master getName] != $column } { lappend faults "[$inst getName] is [$master getName], plan $column" }
+        if { ![$inst isDoNotTouch] } { lappend faults "[$inst getName] not dont_touch" }
+        foreach iterm [$inst getITerms] {
+          if { ![$iterm isInputSignal] } { continue }
+          set fault [tie_fault $iterm]
+          if { $fault != "" } { lappend faults $fault }
+        }
+      }
+    }
+    foreach kind $kinds count $planned {
+      set placed [expr { [dict exists $counts $kind] ? [dict get $counts $kind] : 0 }]
+      if { $placed != $count } { lappend faults "$placed $kind, plan $count" }
+    }
+    if { $cell_count == 0 } {
+      report 0 "spare cluster $cluster" "only tie cells"
+      continue
+    }
+    set centre_x [expr { $sum_x / $cell_count }]
+    set centre_y [expr { $sum_y / $cell_count }]
+    set nearest -1
+    foreach inst [unit_cells $block $found] {
+      lassign [centre [$inst getBBox]] x y
+      set distance [expr { hypot($x - $centre_x, $y - $centre_y) }]
+      if { $nearest < 0 || $distance < $nearest } { set nearest $distance }
+    }
+    set distance [expr { $nearest / $microns }]
+    if { $nearest < 0 } {
+      lappend faults "no cell found for $found"
+    } elseif { $nearest > $spare_limit } {
+      lappend faults [format "%.1f um from its unit, limit 100" $distance]
+    }
+    set faults [lsort -unique $faults]
+    set unchained [llength [lsearch -all $faults "* in no scan chain"]]
+    set outcome [expr { [llength $faults] == 0 ? "as planned" :
+                        "[llength $faults] faults: [join [lrange $faults 0 3] {; }]" }]
+    report [expr { [llength $faults] == 0 }] "spare cluster $cluster" [format \
+      "%d cells at (%.1f %.1f), %.1f um from its unit, %d of %d flops chained; %s" $cell_count \
+      [expr { $centre_x / $microns }] [expr { $centre_y / $microns }] $distance \
+      [expr { $flop_count - $unchained }] $flop_count $outcome]
+  }
+}
 
 # signal layers: the flow's settings and any signal wire already drawn
 set config [read [open $::env(FLOW_CONFIG)]]

@@ -44,6 +44,16 @@ def lines_matching(path, pattern, what):
     return found
 
 
+def spare_counts(netlist):
+    text = Path(netlist).read_text(errors="replace")
+    instances = re.findall(r"^\s*(sg13g2_\w+)\s+\\?(\S+)\s*\(", text, re.MULTILINE)
+    if not instances:
+        raise Missing(f"{netlist} has no cell instances")
+    spares = [master for master, name in instances if name.startswith("spare_")]
+    ties = sum(1 for master in spares if master in ("sg13g2_tielo", "sg13g2_tiehi"))
+    return len(spares) - ties, ties
+
+
 def table(headers, rows):
     out = [".. list-table::", "   :header-rows: 1", ""]
     for row in [headers] + rows:
@@ -242,7 +252,11 @@ def main():
             f"{need(figures, 'pad_power_mw', 'figures'):.1f} mW is in the pads and "
             f"{need(figures, 'macro_power_mw', 'figures'):.1f} mW in the macros (*estimate*).", ""]
 
-    out += ["Area and utilization", "--------------------", "", f"From the final database ({source}).", ""]
+    spare_cells, spare_ties = spare_counts(signoff / "layout" / "final.v")
+    logic_cells = need(figures, "logic_cells", "figures")
+    out += ["Area and utilization", "--------------------", "",
+            f"From the final database ({source}). Spare cells are counted by their instance",
+            "names in sign-off's layout netlist.", ""]
     rows = [
         ["die", f"{need(figures, 'die_width_um', 'figures'):.2f} x {need(figures, 'die_height_um', 'figures'):.2f} um, "
                 f"{need(figures, 'die_area_um2', 'figures'):,.0f} um2"],
@@ -250,7 +264,9 @@ def main():
                  f"{need(figures, 'core_area_um2', 'figures'):,.0f} um2"],
         ["standard cells", f"{need(figures, 'placed_cells', 'figures'):,.0f} placed, "
                            f"{need(figures, 'cell_area_um2', 'figures'):,.0f} um2"],
-        ["logic cells (buffers and ties aside)", f"{need(figures, 'logic_cells', 'figures'):,.0f}"],
+        ["logic cells (buffers and ties aside)", f"{logic_cells - spare_cells:,.0f} without spares, "
+                                                 f"{logic_cells:,.0f} with them"],
+        ["spare cells", f"{spare_cells:,} gates and flops, {spare_ties:,} tie cells"],
         ["registers", f"{need(figures, 'registers', 'figures'):,.0f}"],
         ["macros (ten SRAMs and the converter)", f"{need(figures, 'macro_area_um2', 'figures'):,.0f} um2"],
         ["utilization (cells and macros over the core)", f"{need(figures, 'utilisation_pct', 'figures'):.1f}%"],
