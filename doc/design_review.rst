@@ -256,3 +256,104 @@ RTL does.
        sign-off's netlist, unit 0 as its text reads)
      - none: the extra loads take the operands that the unit already holds
      - ``make mutant-proof-cmul-load`` (both units)
+
+Release 1.4 review
+==================
+
+Release 1.4's plan (spare cells, the placement-stage repairs, the ``tdm_dout``
+launch register with the TDM port and the microphone inputs from ``padres``
+in the base layout) was reviewed against the requirements and the rest of
+the specification by working cases through the floorplan, the scan and clock
+plans and the port budgets. The reviewer read only those two documents and
+ran no tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The spare-cell plan put the butterfly and MAC cluster in the middle
+       band because the two units lay on either side of the twiddle and gain
+       SRAMs. The regions table puts both in the channel, more than 100 um
+       from any middle-band square, so the floorplan check would fail.
+     - serious
+     - The text now gives the real reason: the MAC's operand logic reaches
+       down to the middle band, and the cluster stands beside those cells.
+     - ``make check-floorplan`` (cluster ``bfly`` within 100 um of its unit)
+   * - The requirements ask that every cell serve the function. The 382
+       spares and 109 tie cells serve none until an ECO uses them.
+     - serious
+     - Kept as this release asks, for changes after tape-out in metal alone,
+       and stated as such in the specification. They are no logic added to
+       reach a size, and the cell counts give them apart.
+     - specification, Spare cells; results (logic cells without spares)
+   * - The cell moves after global placement could take a read register away
+       from its DOUT pins or a pad register from its pad.
+     - minor
+     - Both are fixed before global placement and take no part; the text says
+       so, and a cell whose only connection is a macro pin leaves through that
+       pin's edge.
+     - ``make check-floorplan`` (read registers within 60 um of DOUT); the
+       placement log's pad register lines
+   * - The regions table still put ``tdm_port`` on the east edge, while the
+       plan places ``tdm_dout``'s launch register with the TDM port in the
+       middle band.
+     - minor
+     - The table gives the placement as it is: ``host_bridge``, ``spi_slave``
+       and ``tdm_port`` at the middle band's east end.
+     - clock wire report (the TDM leaf's wire beyond its box)
+   * - A spare flop could join a falling-edge register's clock and break the
+       chain order.
+     - minor
+     - A spare flop joins only a net that a clock gate or test clock mux
+       drives directly, never an inverted clock.
+     - ``make scan-shift``
+   * - The area estimate left the spares out.
+     - minor
+     - A row of 7,548 um2 and the core edge at 53% (1,769 um) are given.
+     - ``make check-floorplan`` (utilization)
+   * - The text named ``sg13g2_tielo`` alone, while the flops' resets take
+       ``sg13g2_tiehi``.
+     - minor
+     - Both are named with their counts (98 and 11).
+     - ``make check-floorplan`` (spare clusters)
+   * - A spare flop at a chain's end would leave its scan output unknown
+       after reset.
+     - none
+     - Each scan output already passes an AND with ``test_mode`` and is 0 in
+       functional mode.
+     - ``make xcheck`` (routed netlist)
+   * - The moves after placement named no rule for the converter, whose pins
+       lie behind its 30 um keep-out, and a buffer beside a converter pin
+       would stand in the keep-out.
+     - minor
+     - The text says that such a driver is legalized at the keep-out's edge.
+       Moves leave macros and hard blockages, the keep-out among them.
+     - ``make check-floorplan`` (no cell in the keep-out)
+   * - The macro input rule at global route could buffer an SRAM clock pin.
+     - none
+     - Clock nets are left out of the rule, and the text now says so.
+     - sign-off clocks (clock pins on their own buffers)
+   * - The post-route ECO text still described rounds, left out the pad input
+       rule, and the 0.3 ns gate before detailed routing named no measure.
+     - minor
+     - The ECO text names both input rules, and the flow now stops before
+       detailed routing unless func setup is within 0.3 ns of met and hold is
+       met after the global-route repair.
+     - flow log of the global-route step; the ECO's cell count by kind
+   * - The capture mode was used but not defined in the modes table.
+     - minor
+     - A row is added.
+     - ``make capture-timing``
+   * - The 16 mA pad was given 4.3 ns and 4.55 ns into 10 pF.
+     - minor
+     - 4.55 ns at the slow corner, in every budget.
+     - sign-off port budgets
+   * - The supply routes were said to carry the converter's current ten
+       times over; half of 1 mA against 10 mA is twenty times.
+     - minor
+     - The figures are given instead of a factor.
+     - specification, Analog routes

@@ -709,6 +709,9 @@ Modes and test
    * - ``shift``
      - ``test_mode`` = 1, ``scan_en`` = 1
      - ``scan_clk`` on every register through the test clock muxes
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``scan_clk`` on every register through the test clock muxes
 
 Every register is scanned in four balanced chains. With ``test_mode`` high,
 clock muxes put the ``spi_sclk``, ``tdm_bclk`` and ``adc_clk`` registers on the
@@ -716,6 +719,9 @@ pad clock and the reset synchronizers are bypassed. Every falling-edge register
 (the ``afe_if`` registers that face the converter, and the ``spi_miso`` and
 ``tdm_dout`` launch registers) stands at the head of a chain. The converter is
 not scanned, and its clock pin is held low while ``test_mode`` is high.
+Sign-off times func and shift. The capture mode, in which the clock domains
+meet on the pad clock, is timed by the project's own script and repaired for
+hold by the post-route ECO.
 
 Units
 =====
@@ -786,11 +792,13 @@ Floorplan
      - 270,000
    * - standard cells, about 31,000 with scan and the clock tree
      - about 600,000
+   * - spare cells, 382 with 109 tie cells
+     - 7,548
    * - total
-     - about 1,651,600
+     - about 1,659,100
 
 Utilization is the area of standard cells and macros over the core area. At
-53% the core is about 1,765 um square, taken as 1,770 um until the outline is
+53% the core is about 1,769 um square, taken as 1,770 um until the outline is
 fixed from the measured cell area at RTL freeze. The pad ring adds 180 um pads,
 70 um bond pads and a 70 um seal-ring offset on each side, so the die is about
 2,500 um square. Each side holds 14 pads of 80 um, 1,120 um in all, which fits
@@ -806,13 +814,13 @@ the 2,140 um between the corner cells with I/O fillers between pads.
    * - below the cluster, tops at y 1,066
      - twiddle SRAM under the east end of bank 2 and gain SRAM under the west end of bank 3, pins up (MX), with the gap's 160 um between them
    * - middle band, y 510 to 947
-     - sequencer, root clock gates of the ungated branch, ``afe_if`` above the converter
+     - sequencer, root clock gates of the ungated branch, ``afe_if`` above the converter; ``host_bridge``, ``spi_slave`` and ``tdm_port`` towards the east end, ``tdm_dout``'s launch register with them
    * - south-east, x 740 to 1,654, y 10 to 472
      - history, window, overlap-add and macrocode SRAMs in two rows of two, pins facing the logic between and above them
    * - south-west corner
      - converter, 30 um in from both core edges, with a 30 um halo that holds no cell and no core strap
    * - east edge
-     - ``spi_slave``, ``host_bridge`` and ``tdm_port`` beside their pads
+     - the SPI port's pad registers (``spi_cs_n``'s first synchronizer stage, the ``spi_miso`` launch register) beside their pads
 
 The upper banks stand 80 um apart and the lower ones 160 um, so the lower
 row takes 2 x 702.83 + 160 = 1,566 um, which sets the cluster's width. SRAMs keep orientation R0 or MX, lie on the
@@ -843,6 +851,33 @@ regions guide global placement only and are removed after it, because the
 legalizer keeps every cell outside a region's group out of the region, and
 repair and tree buffers join no group.
 
+Placement repair
+----------------
+
+Global placement spreads cells by density alone, so it leaves some of them on
+the SRAMs and in the kept channels (541 in route-16's base), and the
+legalizer moves each to the nearest free row, often on the macro's far side.
+Bank 3's bit-mask and BIST tie cells then stood below the bank while their
+pins face the channel, and complex multiplier 0's operand buffers went below
+it too, so those nets ran round the bank. After global placement, and again
+after the placement-stage repair, every such cell is moved out through the
+macro edge that faces its connections, and every buffer and inverter that
+repair inserted is moved to the centre of its connections, in three passes
+so that a chain follows its first buffer. The read and pad registers are
+fixed before global placement and take no part in this, and a cell whose only
+connection is a macro pin (the SRAMs' tie cells) leaves through that pin's
+edge. The post-route ECO's input rules
+then run at placement and again on the global routes, where a detour round a
+bank row first shows: each macro input whose slew exceeds 0.36 ns gets a
+``sg13g2_buf_4`` beside the pin, and each pad input with a slew over 0.9 ns
+(``test_mode``, one net to loads across the die) gets a ``sg13g2_buf_16``
+beside the pad and a ``sg13g2_buf_4`` for every eight loads. Clock pins are
+left to the tree, and a converter input's driver, which would stand in the
+converter's keep-out, is legalized at the keep-out's edge. The flow stops
+before detailed routing unless func setup after the global-route repair is
+within 0.3 ns of met and hold is met, so that the post-route ECO is one round
+of last repairs.
+
 Read paths
 ----------
 
@@ -866,7 +901,7 @@ Port budgets
      - 28 ns from pad to the rising-edge capture flop
    * - SPI output
      - 20 ns against the half cycle
-     - 30 ns from the falling edge through the 16 mA pad (4.3 ns into 10 pF)
+     - 30 ns from the falling edge through the 16 mA pad (4.55 ns into 10 pF at the slow corner)
    * - TDM inputs
      - 260 ns against the 325.5 ns half cycle
      - 65.5 ns
@@ -881,7 +916,7 @@ Port budgets
      - 64 ns of setup margin, 99 ns of hold margin
    * - ``irq``, ``busy``
      - valid within one ``clk`` period of the clock edge at the ``clk`` pad, held 0 ns
-     - 8.68 ns less the clock's latency to the pad registers and 4.3 ns in the 16 mA pad
+     - 8.68 ns less the clock's latency to the pad registers and 4.55 ns in the 16 mA pad
 
 Pad registers and clock tree
 ----------------------------
@@ -889,7 +924,12 @@ Pad registers and clock tree
 Every register that a signal pad drives directly, or that drives a signal pad
 directly, stands in the row nearest to that pad: ``irq``, ``busy``, the first
 stages of the ``prog_sel``, ``mute_n`` and ``spi_cs_n`` synchronizers, and the
-``spi_miso`` and ``tdm_dout`` launch registers. The pad clock drives one root
+``spi_miso`` launch register. The ``tdm_dout`` launch register is the
+exception. It is placed with the rest of ``tdm_port`` in the middle band,
+because the TDM output leaves 25.5 ns for the wire and the pad, while at its
+pad in the north-east corner the register hung on a TDM leaf net that ran
+1,340 um beyond its pin box and saw its clock 4.65 ns after the edge in shift
+and capture. The pad clock drives one root
 buffer in the channel, which feeds the four root gates and the ungated branch.
 Each of these five branches is split at the lower bank row before the tree is
 built. Its sinks below the row hang on a buffer of their own under the gap
@@ -916,21 +956,100 @@ The history and overlap-add SRAMs take no buffer of their own. Each clock pin
 is on its ring gate's net together with its read register, so the SRAM and
 the read register are clocked alike.
 
+Spare cells
+-----------
+
+Spare gates and flops are placed with the design so that a fix after
+tape-out can be made in metal alone. The 382 spares are 1.2% of the about
+31,000 logic cells that synthesis and scan give before the clock tree and
+repair buffers. The mix covers the changes that a block like this most often
+needs: an inverted or qualified condition (inverters, NAND2, NOR2, AOI21 and
+OAI21), a select (MUX2), a parity or compare bit (XOR2) and an added or
+retimed state bit (the scan flop with reset that every register uses,
+``sg13g2_sdfrbpq_1``). The clusters beside the datapath are the largest,
+because most of the logic is there. The same counts stand in
+flow/spare_cells.tsv, which the placement script and the floorplan check
+both read.
+
+.. table:: Spare cells by cluster (``sg13g2_`` cells)
+
+   =========  =====  =======  ======  =======  =======  ======  ======  ====  =====
+   cluster    inv_2  nand2_1  nor2_1  a21oi_1  o21ai_1  mux2_1  xor2_1  flop  cells
+   =========  =====  =======  ======  =======  =======  ======  ======  ====  =====
+   cmul0      10     10       8       6        6        6       8       10    64
+   cmul1      10     10       8       6        6        6       8       10    64
+   bfly       10     10       8       6        6        8       8       10    66
+   seq        8      8        6       4        4        6       2       8     46
+   host       8      8        6       4        4        6       2       8     46
+   tdm        6      6        4       2        2        4       2       4     30
+   afe        8      8        6       4        4        6       2       4     42
+   pads       6      6        4       2        2        2       0       2     24
+   total      66     66       50      34       34       44      32      56    382
+   =========  =====  =======  ======  =======  =======  ======  ======  ====  =====
+
+Each cluster stands beside the cells of its unit, found in the placed
+database: the multiplier's registers and their fan-in as for its placement
+region (``cmul0``, ``cmul1``), the registers of ``u_core.u_bfly`` outside
+the multipliers and of ``u_core.u_mac`` (``bfly``), of ``u_core.u_seq`` and
+``u_core.u_agu`` (``seq``), of ``u_core.u_host`` and ``u_core.u_spi``
+(``host``), of ``u_core.u_tdm`` (``tdm``), of ``u_core.u_afe_if`` (``afe``),
+and the registers that a signal pad drives or that drive one (``pads``). The
+target is the unit's cell nearest the centre of those cells, and the cluster
+takes the nearest free square of 10 um bins, at least 20 um from every SRAM
+and outside the converter's keep-out and every placement blockage. The
+butterfly sits in the channel and the MAC's operand logic reaches down to
+the middle band, so the centre of their cells falls on the twiddle and gain
+SRAMs, and the cluster takes the nearest free square below them, beside the
+MAC's cells there. The floorplan check requires each cluster's placed centre
+within 100 um of a cell of its unit.
+
+Every gate input is tied low through ``sg13g2_tielo``, at most 8 inputs to a
+tie cell because the kit's Liberty limits fanout to 8, and outputs are left
+open. Gates, tie cells and tie nets are dont_touch, so that repair neither
+removes nor resizes them. Each flop has D tied low, ``RESET_B`` tied high
+through ``sg13g2_tiehi`` (98 ``sg13g2_tielo`` and 11 ``sg13g2_tiehi`` in all),
+``SCE`` on ``scan_en``, and it is stitched into the chains with every other
+scan flop, so it is tested and holds 0. The reset is tied rather than joined
+to a reset net, so that it adds no load or recovery check there, and an ECO
+joins it to the reset of the logic that it serves. Flops are not dont_touch,
+because the tree builder stops on a dont_touch sink.
+
+Before the tree is built, each flop's clock pin joins the clock net of the
+nearest register of its unit that a clock gate or a test clock mux feeds
+directly, which is never a falling-edge register's inverted clock, so
+the tree builder balances it with its neighbours and it draws clock power
+only while that branch runs. On an ungated branch a flop would cost about
+2.9 uW at 115.2 MHz (0.021 pJ a cycle and 2.9 fF of pin at the typical
+corner), 0.2% of the idle standard-cell power each. The ``afe`` flops
+therefore take the sample gate's branch, and the ``pads`` flops the nearest
+gated branch of any unit. An ECO that needs an ungated clock moves the clock
+pin in metal and is timed with that branch's latency. The spares take
+6,757 um2, and their 109 tie cells 791 um2. Their leakage and power are
+given with each run's power figures.
+
 Analog routes
 -------------
 
 The eight analog terminals and the converter's two supplies reach their pads
 on Metal3 in the band between the pad ring and the converter, under the core
 ring: terminals 2 um wide, supplies 8 um on the south edge and 5 um on the
-west edge. The routes keep the pads' order, so none crosses another. On the
+west edge. The four microphone inputs leave their pads from ``padres``,
+behind each pad's series resistor and secondary diodes, on nets of their own
+(``afe_mic0_p`` and the like). ``padres`` reaches the pad's edge as 0.5 um of
+Metal3, so each of these routes leaves it at that width and widens to 2 um
+6 um above the pad. The microphone ports stay on the pads' ``pad`` pins with
+no wire, and their terminals sit on the pad pins' Metal3, as the digital
+ports' do. The routes keep the pads' order, so none crosses another. On the
 west edge the rows above the converter's halo end in via stacks under the core
 ring, so ``avdd`` and ``avss`` pass those rows in the 13.9 um strip between the
 pad ring and the core ring and cross the ring below them. Each supply route
 carries at most half of the converter's current, which its views estimate at
-1 mA and which 5 um of Metal3 carries ten times over at the technology LEF's
+1 mA, so 0.5 mA, and 5 um of Metal3 carries 10 mA at the technology LEF's
 2 mA/um. ``avdd`` and ``avss`` are power pins of the converter and never join
-the core grid; the terminals become ordinary 2 um wires, with the port's
-terminal on the wire 2 um outside its pad, once routing is done.
+the core grid. Once routing is done the terminal routes become ordinary
+wires of the same shape under non-default rules of 2 um and, for the
+``padres`` entries, 0.5 um, and a port's terminal sits on its wire 2 um
+outside the pad.
 
 Fill
 ----
@@ -993,8 +1112,9 @@ more than 8 loads, gives each register that hangs on a tree trunk over 150 um
 from its driver a tree buffer of its own, sizes up the driver of each net
 still over its slew or capacitance limit and buffers it halfway to loads over
 100 um away (beside the driver where the driver has no larger size or the
-halfway point lies on a macro), gives each macro input still over its slew limit a driver beside
-the pin, then repairs setup and hold with 0.1 ns; then it repairs hold with
+halfway point lies on a macro), gives each macro input still over its slew
+limit a driver beside the pin and each slow pad input a tree of its own, as
+placement does, then repairs setup and hold with 0.1 ns; then it repairs hold with
 0.1 ns in the shift and capture modes. Before each of those two modes, the
 wires of the nets whose pins changed are removed and routed globally again,
 and those nets take estimated parasitics while every other net keeps its
@@ -1008,7 +1128,8 @@ routes every net globally again, and lets the detailed router start from the
 wires that are kept. The result is extracted again in a session of its own
 and timed in every mode, one corner a session, and the cells that the round
 added, removed and resized are counted by master (eco_cells.txt). A second round runs on the first's result only where the first
-leaves a setup or hold miss or a slew or capacitance violation, and it is kept
+leaves a setup or hold miss or a slew or capacitance violation, which a base
+that met timing at global route should not need, and it is kept
 only if it lowers the summed negative slack, or leaves it as it was and
 lowers the slew and capacitance violations. The kept round's
 database and GDS are what sign-off reads.
