@@ -1,52 +1,14 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(CAPTURE_CORNER)
 set failures 0
 
 # one corner a session, since a generated latency mixes corners otherwise
-switch $corner {
-  slow {
-    set cell_corner slow_1p08V_125C
-    set io_corner slow_1p08V_3p0V_125C
-    set sram_corner slow_1p08V_125C
-  }
-  fast {
-    set cell_corner fast_1p32V_m40C
-    set io_corner fast_1p32V_3p6V_m40C
-    set sram_corner fast_1p32V_m55C
-  }
-  default {
-    puts "CAPTURE TIMING FAIL: corner $corner is neither slow nor fast"
-    exit 1
-  }
+if { $corner ni {slow fast} } {
+  puts "CAPTURE TIMING FAIL: corner $corner is neither slow nor fast"
+  exit 1
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_$io_corner.lib
-foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-               RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
-}
-read_liberty views/afe/afe_$corner.lib
-
-read_verilog $::env(CAPTURE_NETLIST)
-link_design wola_chip
-
-# The layout is flat, so a name may hold a slash. Such a SPEF gives another divider, which
-# the reader must use while it reads.
+set netlist $::env(CAPTURE_NETLIST)
 set spef $::env(CAPTURE_SPEF)
-if { $spef eq "" } {
-  puts "note: no parasitics read and no clock tree, so clocks stay ideal"
-} else {
-  set stream [open $spef]
-  set divider /
-  while { [gets $stream line] >= 0 && ![string match {\*D_NET*} $line] } {
-    regexp {^\*DIVIDER\s+(\S)} $line -> divider
-  }
-  close $stream
-  sta::set_path_divider $divider
-  read_spef $spef
-  sta::set_path_divider /
-  set ::clock_tree_built 1
-}
+source [file join [file dirname [info script]] sta_corner.tcl]
 
 read_sdc $::env(CAPTURE_SDC)
 if { $spef ne "" } {

@@ -10,7 +10,7 @@ CAPTURE_SDC ?= constraints/capture.sdc
 TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 IR_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-.PHONY: idle-power ir-limits capture-timing analog-spef
+.PHONY: idle-power ir-limits capture-timing analog-spef path-report
 
 # standard-cell power of the idle stretch against full load, each split by clock branch and by unit
 idle-power:
@@ -42,3 +42,20 @@ analog-spef:
 	$(or $(PYTHON),python3) scripts/analog_spef.py --netlist $(SIGNOFF_OUT)/layout/final.v \
 	  $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 	  $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+# clock arrival at tdm_dout's launch register and the hold paths into the history SRAM, in each
+# mode at each corner, for the run records (outside make signoff)
+path-report:
+	mkdir -p $(CHECKS_WORK)/path_report
+	status=0; \
+	for corner in slow typ fast; do \
+	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef); \
+	  for mode in func shift capture; do \
+	    log=$(CHECKS_WORK)/path_report/$${corner}_$$mode.log; \
+	    PATH_CORNER=$$corner PATH_NETLIST=$(NETLIST) PATH_SPEF=$$spef PATH_SDC=constraints/$$mode.sdc \
+	      sta -no_init -no_splash -exit scripts/path_report.tcl >$$log 2>&1 || status=1; \
+	    grep -q '^PATH REPORT DONE' $$log || { echo "path report failed: $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
