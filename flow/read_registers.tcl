@@ -98,7 +98,11 @@ foreach pad [$block getInsts] {
     foreach other [$net getITerms] {
       set inst [$other getInst]
       if { ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [$inst getPlacementStatus] == "FIRM" } { continue }
-      if { [lsearch -glob $placer_registers [$inst getName]] >= 0 } { continue }
+      set left_to_placer 0
+      foreach pattern $placer_registers {
+        if { [string match $pattern [$inst getName]] } { set left_to_placer 1 }
+      }
+      if { $left_to_placer } { continue }
       set other_pin [[$other getMTerm] getName]
       if { ($pin == "p2c" && $other_pin == "D") || ($pin == "c2p" && $other_pin == "Q") } {
         lappend flops $inst
