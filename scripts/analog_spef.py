@@ -10,7 +10,9 @@ nets while each terminal joins its pad's `pad`, twelve once the microphone
 inputs join `padres` by nets of their own. A net passes only if every pin of
 the net in the netlist other than a bond pad's is in its extracted network,
 its port too where the net is a port, and the network's resistors join them
-all. It prints the bond pad pins that the network lacks.
+all. It prints the bond pad pins that the network lacks. A port net whose
+pins all lie on its pad and bond pad has no wire, as a digital port's net,
+and passes without a network.
 """
 import argparse
 import re
@@ -19,6 +21,13 @@ import sys
 AFE_PINS = ["mic0_p", "mic0_n", "mic1_p", "mic1_n", "vref", "mic_bias", "rcv_p", "rcv_n"]
 AFE_INSTANCE = "u_afe"
 BOND_MASTER = "bondpad_70x70"
+PAD_MASTER_PREFIX = "sg13g2_IOPad"
+
+
+def pads_only(pins, masters):
+    """True if every pin of a net lies on a pad cell or a bond pad."""
+    kinds = [masters.get(pin.split(":")[0], "") for pin in pins]
+    return bool(kinds) and all(kind == BOND_MASTER or kind.startswith(PAD_MASTER_PREFIX) for kind in kinds)
 
 
 def netlist_nets(path):
@@ -143,6 +152,9 @@ def main():
             continue
         for net in nets:
             if net not in found:
+                if net in ports and pads_only(pins[net], masters):
+                    print(f"ok: {path}: {net}: no wire, the port, the pad pin and the bond pad pin only")
+                    continue
                 print(f"fail: {path}: no network for {net}")
                 failures += 1
                 continue

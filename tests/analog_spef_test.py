@@ -4,7 +4,10 @@ in which each analog net joins its port, pad, bond pad and converter, and
 fail the same SPEF with one converter pin, one port or one resistor taken
 out, or with a line it cannot read. The same holds where the microphone
 inputs reach the converter from each pad's padres by nets of their own, and
-a netlist with two converter pins swapped must fail."""
+a netlist with two converter pins swapped must fail. Once the microphone
+ports hold only their pad and bond pad pins, their nets may have no network,
+but a converter net without one, or a port net without one where it still
+reaches the converter, must fail."""
 import os
 import subprocess
 import sys
@@ -31,7 +34,7 @@ def netlist(padres=False, swap=False):
     return "\n".join(lines) + "\n"
 
 
-def spef(drop_pin=None, drop_port=None, drop_res=None, garbage=None, padres=False):
+def spef(drop_pin=None, drop_port=None, drop_res=None, garbage=None, padres=False, unwired=(), drop_net=None):
     inner = [f"afe_{net}" for net in MICS] if padres else []
     out = ['*SPEF "ieee 1481-1999"', "*NAME_MAP"]
     ids = {}
@@ -40,6 +43,8 @@ def spef(drop_pin=None, drop_port=None, drop_res=None, garbage=None, padres=Fals
         out.append(f"*{index} {name}")
     out.append("")
     for net in NETS + inner:
+        if net in unwired or net == drop_net:
+            continue
         n = ids[net]
         pad = ids["u_pad_" + net.removeprefix("afe_")]
         pad_pin = "padres" if net in inner else "pad"
@@ -94,6 +99,10 @@ def main():
             ("padres: port taken out", spef(drop_port="mic0_p", padres=True), 1, True),
             ("padres: resistor taken out", spef(drop_res="afe_mic0_n", padres=True), 1, True),
             ("padres: release 1.2 networks on the new netlist", spef(), 1, True),
+            ("padres: microphone ports without wire", spef(padres=True, unwired=MICS), 0, True),
+            ("padres: a converter net without network", spef(padres=True, unwired=MICS, drop_net="afe_mic1_p"), 1,
+             True),
+            ("a port net without network that reaches the converter", spef(unwired=["mic0_n"]), 1, False),
         ]
         for name, text, expected, padres in cases:
             code, output = run(folder, text, padres)
