@@ -417,6 +417,10 @@ proc repair_electrical {} {
   set block [ord::get_db_block]
   set resized 0
   set buffered 0
+  # Logic inputs are held to 90% of their 2.507 ns limit here: respin-1's
+  # first round left two pins at 2.538 ns in its check that the round's own
+  # timing had passed. SRAM and pad pins keep their lower limits.
+  set_max_transition 2.25 [current_design]
   # the database escapes the brackets in a name and the timer does not, so
   # each net comes from the timer's own object: a lookup by the timer's name
   # missed every net with a bracket (in route-8's second round, the net of
@@ -475,6 +479,7 @@ proc repair_electrical {} {
       incr buffered
     }
   }
+  set_max_transition 1000 [current_design]
   puts "ECO: slew and capacitance, $resized drivers sized up and $buffered buffers inserted"
 }
 # Endpoints that repair_timing -hold leaves under its margin (RSZ-0064; in
