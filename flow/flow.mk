@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(WOLA_FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place cts grt route finish check-floorplan check-floorplan-bad ci-place place-image datapath-image bank-row-image
+.PHONY: synth floorplan place cts grt route finish check-floorplan check-floorplan-bad ci-place place-image datapath-image bank-row-image spare-image
 synth floorplan place:
 	$(ORFS) $@
 
@@ -68,6 +68,11 @@ place-image: place
 bank-row-image: place
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_RESULTS)/3_place_bank_row.png \
 	  openroad -no_init -gui -exit $(WOLA_FLOW_DIR)/bank_row_image.tcl
+
+# the spare cells, each cluster in a colour of its own
+spare-image: place
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_RESULTS)/3_place_spares.png \
+	  openroad -no_init -gui -exit $(WOLA_FLOW_DIR)/spare_image.tcl
 
 # the placed datapath: each complex multiplier and the rest of the butterfly
 datapath-image: place
