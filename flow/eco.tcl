@@ -426,7 +426,7 @@ proc repair_electrical {} {
   # missed every net with a bracket (in route-8's second round, the net of
   # u_cmul.w_re[11] stayed over its slew limit through the repair)
   dict for {name net} [electrical_violations] {
-    if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+    if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} } {
       continue
     }
     set driver ""
@@ -444,6 +444,18 @@ proc repair_electrical {} {
     }
     set inst [$driver getInst]
     set bigger [next_size [[$inst getMaster] getName]]
+    # A clock net is left to the tree except where it ends on macro pins
+    # alone, as the converter's clock does after its gate (respin-2: u_afe/clk
+    # at 1.010 ns against 1.0 ns, 1.5 mm from an and2_1). Its driver is sized
+    # up, and it gets no buffer, which would move the converter's clock edge.
+    if { [$net getSigType] eq "CLOCK" } {
+      set macro_loads [lmap iterm $loads { expr { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } }]
+      if { $bigger ne "" && [lsearch -exact $macro_loads 0] < 0 } {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
+        incr resized
+      }
+      continue
+    }
     if { $bigger ne "" } {
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
       incr resized
