@@ -231,11 +231,11 @@ carries at most half of the converter's current, which its views estimate at
 not add shapes on Metal3 or Metal4 outside its outline.
 
 A microphone route leaves the 0.5 um Metal3 edge of ``padres`` at that width
-and widens to 2 um in a jog 6 um above the pad's edge, from where it follows
-the route of release 1.2 to the converter. The chip port keeps the first 3 um
-of the old route on ``pad``, where the port's terminal lies, and the jog runs
-2 um above it. Each microphone input is thus two nets, the port's (``mic0_p``)
-and the converter's (``afe_mic0_p``).
+and widens to 2 um 6 um above the pad's edge, from where it runs on its lane
+to the converter. Each microphone input is thus two nets, the port's
+(``mic0_p``) and the converter's (``afe_mic0_p``). The port's net holds only
+the port, the pad's ``pad`` pin and the bond pad's pin, with no wire, and the
+port's terminal lies on the pad pin's Metal3, as a digital port's does.
 
 Pad protection
 ~~~~~~~~~~~~~~
@@ -596,6 +596,19 @@ constraints:
    * - ``rst_n``
      - at least 20 ns low; reaches every reset pin directly
 
+Spare cells
+-----------
+
+The chip carries 382 spare gates and flops in eight clusters beside its units,
+for changes after tape-out in metal alone (*Cavaillon-WOLA design
+specification*, Spare cells). Their instances are named
+``spare_<cluster>_<cell>_<n>``, and the placement report ``spare_cells.rpt``
+gives each cluster's location and cells. Gate inputs are tied low, and the
+flops hold 0 with D tied low and reset tied high while they shift in the scan
+chains. A metal ECO cuts a spare's tie and routes its pins. The spares are in
+the GDS, the abstract and the netlist, and their leakage is in the power
+figures.
+
 Hand-off views
 --------------
 
@@ -628,13 +641,14 @@ given by ``HANDOFF_DIR``).
      - ``wola_chip_func.sdc``, ``wola_chip_shift.sdc``, ``wola_chip_capture.sdc``
      - the project's constraints of each mode, as sign-off reads them
 
-The read-back check lists two kinds of net apart from the rest. The eight
-analog port nets and the two analog supply ports have no complete
-parasitics, because extraction leaves off the bond pad's pin on the hand-drawn
-analog routes. They carry no digital timing. The four converter nets that
-leave ``padres`` have complete parasitics. The digital port nets lie on
-their pad's pin, where the bond pad abuts the pad, so they have no wire and no
-parasitics. The timing models give the four supply pins (``VDD``, ``VSS``,
+The read-back check lists two kinds of net apart from the rest. The four
+analog port nets that run to the converter (``vref``, ``mic_bias``,
+``rcv_p``, ``rcv_n``) and the two analog supply ports have no complete
+parasitics, because extraction leaves off the bond pad's pin on the
+hand-drawn analog routes. They carry no digital timing. The four converter
+nets that leave ``padres`` have complete parasitics. The digital port nets
+and the four microphone port nets lie on their pad's pin, where the bond pad
+abuts the pad, so they have no wire and no parasitics. The timing models give the four supply pins (``VDD``, ``VSS``,
 ``IOVDD``, ``IOVSS``) as inputs without timing.
 
 Not signed off

@@ -67,9 +67,14 @@ RTL freeze
      - rtl/ with eco/padres.patch, applied by make to a copy (build/eco/rtl)
      - 139241b
      - The four microphone inputs join each analog pad's ``padres`` (Release 1.3 below).
+   * - 1.4
+     - rtl/
+     - 9739561
+     - eco/padres.patch applied to rtl/wola_chip.sv, since the re-spin takes release 1.3's connection into the base layout. No other change.
 
 rtl/ stays at 531f7c9 for release 1.3, because make rebuilds the database of
-release 1.2 from it before the ECO. Release 1.2 changes no RTL. A later RTL
+release 1.2 from it before the ECO. Release 1.2 changes no RTL, and release
+1.4's RTL is release 1.3's. A later RTL
 change needs a reason from a report, a review finding or a failing test.
 
 Release 1.0
