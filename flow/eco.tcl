@@ -747,6 +747,19 @@ dict for {key count} $::cell_changes {
 }
 close $out
 
+# A net may not share its name with an instance in the written netlist:
+# yosys stopped on route-17's, where each spare tie net carried its tie
+# cell's name, and sign-off's extraction left those nets unmatched.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] ne "NULL" } {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+puts "ECO: $renamed nets named apart from the instances of the same name"
+
 source [file join [file dirname [info script]] analog_wires.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
