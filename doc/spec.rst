@@ -993,7 +993,10 @@ region (``cmul0``, ``cmul1``), the registers of ``u_core.u_bfly`` outside
 the multipliers and of ``u_core.u_mac`` (``bfly``), of ``u_core.u_seq`` and
 ``u_core.u_agu`` (``seq``), of ``u_core.u_host`` and ``u_core.u_spi``
 (``host``), of ``u_core.u_tdm`` (``tdm``), of ``u_core.u_afe_if`` (``afe``),
-and the registers that a signal pad drives or that drive one (``pads``). The
+and the SPI port's pad registers on the east edge, ``spi_miso``'s launch
+register and ``spi_cs_n``'s first synchronizer stage (``pads``), since the
+other pad registers stand in the 12 um strip above the bank rows, where no
+cluster fits. The
 target is the unit's cell nearest the centre of those cells, and the cluster
 takes the nearest free square of 10 um bins, at least 20 um from every SRAM
 and outside the converter's keep-out and every placement blockage. The

@@ -17,8 +17,7 @@ proc centre_of { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# the cells that mark a unit's place: a multiplier's cells, registers by name,
-# or the registers that a signal pad drives or that drive one
+# the cells that mark a unit's place: a multiplier's cells or registers by name
 proc unit_cells { block found } {
   set cells {}
   switch [lindex $found 0] {
@@ -39,20 +38,6 @@ proc unit_cells { block found } {
           }
         }
         if { $wanted } { lappend cells $inst }
-      }
-    }
-    pads {
-      foreach pad [$block getInsts] {
-        if { ![string match sg13g2_IOPad* [[$pad getMaster] getName]] } { continue }
-        foreach { pad_pin register_pin } { p2c D c2p Q } {
-          set iterm [$pad findITerm $pad_pin]
-          if { $iterm == "NULL" || [$iterm getNet] == "NULL" } { continue }
-          foreach other [[$iterm getNet] getITerms] {
-            if { [[$other getMTerm] getName] == $register_pin && [is_register [$other getInst]] } {
-              lappend cells [$other getInst]
-            }
-          }
-        }
       }
     }
     default {

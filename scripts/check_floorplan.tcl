@@ -38,6 +38,19 @@ proc loads { net } {
   return $found
 }
 
+# the net behind a chain of buffers, which placement puts on test_mode
+proc source_net { net } {
+  for { set depth 0 } { $depth < 16 && $net != "NULL" } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+    }
+    if { $driver == "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] } { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 # a register's clock is inverted if an odd number of inverters lie between
 # its clock pin and the clock's source (pad, port or divider register)
 proc falling_edge { inst } {
@@ -412,7 +425,7 @@ for { set k 0 } { $k < 4 } { incr k } {
 
       # the tail reaches its pad through an AND with test_mode
       if { [string match sg13g2_and2_* [[$load_inst getMaster] getName]] &&
-           [[$load getMTerm] getName] == "A" && [[$load_inst findITerm B] getNet] == $test_mode_net } {
+           [[$load getMTerm] getName] == "A" && [source_net [[$load_inst findITerm B] getNet]] == $test_mode_net } {
         foreach gate_load [loads [[$load_inst findITerm X] getNet]] {
           if { [$gate_load getInst] == $pad_out } { set ended 1; set gated 1 }
         }
@@ -474,20 +487,6 @@ proc unit_cells { block found } {
           }
         }
         if { $wanted } { lappend cells $inst }
-      }
-    }
-    pads {
-      foreach pad [$block getInsts] {
-        if { ![string match sg13g2_IOPad* [[$pad getMaster] getName]] } { continue }
-        foreach { pad_pin register_pin } { p2c D c2p Q } {
-          set iterm [$pad findITerm $pad_pin]
-          if { $iterm == "NULL" || [$iterm getNet] == "NULL" } { continue }
-          foreach other [[$iterm getNet] getITerms] {
-            if { [[$other getMTerm] getName] == $register_pin && [is_register [$other getInst]] } {
-              lappend cells [$other getInst]
-            }
-          }
-        }
       }
     }
   }
