@@ -654,13 +654,11 @@ abuts the pad, so they have no wire and no parasitics. The timing models give th
 Not signed off
 ~~~~~~~~~~~~~~
 
-The design is not signed off. Run route-16, one ``make signoff`` from a
-clean checkout of commit 6bc9064 (release 1.3, the metal-only ECO on
-release 1.2's database), ended SIGNOFF OPEN with one item open, and
-``signoff run --release`` on the same database ended SIGNOFF FAIL on that
-item alone, since the release bars admit no open item; the results document
-holds route-16's figures (releases 1.0, 1.1 and 1.2, routes 11, 13 and 15,
-ended the same way):
+The design is not signed off. Run route-17 (release 1.4, commit 50b7f52)
+ended SIGNOFF OPEN with one item open, and ``signoff run --release`` on the
+same database ended SIGNOFF FAIL on that item alone, since the release bars
+admit no open item; the results document holds route-17's figures
+(releases 1.0 to 1.3, routes 11, 13, 15 and 16, ended the same way):
 
 .. list-table::
    :header-rows: 1
@@ -669,7 +667,7 @@ ended the same way):
      - figure
      - reason
    * - parasitics of the analog port nets
-     - 8 loaded nets without the pin of the bond pad's cover cell, at every corner (route-9 to route-16); the four converter nets from ``padres`` are fully annotated
+     - 4 loaded nets (``vref``, ``mic_bias``, ``rcv_p``, ``rcv_n``) without the pin of the bond pad's cover cell, at every corner (8 nets from route-9 to route-16); the four converter nets from ``padres`` are fully annotated, and the microphone port nets have no wire
      - sign-off's check counts the cover cell's pin, which joins the pad by abutment and lies on no wire, on each net that has a wire; the nets are checked by the project's own script instead (``make analog-spef``), which passes the port, the pad pins and the converter pin of all twelve analog nets at every corner
 
 The SRAMs and pad cells are the kit's and the converter is a black box, so DRC

@@ -44,6 +44,10 @@ PASSED in each mode at each corner. No view is committed.
      - 33fefa7
      - route-16 at 6bc9064
      - microphone inputs through each pad's ``padres``, as a metal-only ECO on the database of release 1.2
+   * - 1.4
+     - 50b7f52
+     - route-17, base at 24322cd, ECO onwards at 50b7f52
+     - re-spin: ``padres`` in the base, spare cells, timing closed before route, the TDM leaf
 
 RTL freeze
 ----------
@@ -465,6 +469,96 @@ Weaknesses of the ECO
 Release 1.4
 -----------
 
-Release 1.4 is a new layout of the same function, with the microphone inputs
-on the pads' ``padres`` in the RTL, spare cells, and timing closed before
-routing, and its figures follow when its release run is recorded.
+Release 1.4 is a new layout of the same function and pinout. Its RTL is
+release 1.3's, with the microphone inputs on the pads' ``padres`` now in
+rtl/wola_chip.sv, so the connection is part of the base layout: each
+microphone route leaves ``padres`` 0.5 um wide and widens to 2 um 6 um above
+the pad, and each microphone port's net holds only the port, the pad pin and
+the bond pad pin, with no wire. The layout differs from release 1.3's in
+where timing is closed, in 382 spare cells for later metal-only changes, and
+in the TDM clock's leaf. The reasons, the runs that led to the flow and
+their figures are given in runs/respin-dev.rst, and the specification gives
+the plan (*Cavaillon-WOLA design specification*, Floorplan). The plan's
+review is in the design review (Release 1.4 review).
+
+- Cells that global placement leaves on an SRAM are moved out through the
+  edge that faces their connections, repair buffers to the centre of theirs,
+  and the post-route ECO's input rules run at placement and on the global
+  routes. Route-16's base had 541 cells on macros after global placement,
+  which took bank 3's tie cells and complex multiplier 0's operand buffers
+  to the bank's far side (setup -0.76 ns in the flow's report).
+- Hold is repaired with 0.1 ns at the tree and at global route, and the flow
+  stops before detailed routing unless setup is within 0.3 ns of met and
+  hold is met.
+- ``tdm_dout``'s launch register stands with the TDM port instead of at its
+  pad, where the TDM leaf ran 1,340 um beyond its box to reach it.
+- The electrical repair of the post-route ECO works to 90% of a logic
+  input's slew limit and sizes up the driver of a clock net that ends on
+  macro pins alone (the converter's clock), and the ECO names apart any net
+  that shares an instance's name.
+
+Release 1.4's figures come from route-17 (runs/route-17.rst). Its base was
+built in a clean clone of 24322cd. Its first sign-off could not read the
+final netlist in yosys, because each spare tie net carried its tie cell's
+name, so the ECO, the seal and fill, sign-off and the project checks ran
+again in the same clone at 50b7f52, which adds the renaming to the ECO. No
+input of the base differs between the two commits, so a clean checkout of
+50b7f52 rebuilds the same base.
+
+Release 1.4 is rebuilt with ``git checkout 50b7f52`` and ``make signoff``.
+Later commits change the floorplan check and the spare plan's ``pads``
+cluster (9bc1df4) and add the SRAM hold rule at global route (e3ac51f), so
+the flow at HEAD places that cluster beside the SPI port's pad registers and
+gives a different base.
+
+Sign-off ended SIGNOFF OPEN with 28 checks passed and the parasitics check
+open on its 'tool:' row alone, which now names four nets (``vref``,
+``mic_bias``, ``rcv_p``, ``rcv_n``): the microphone port nets have no wire.
+``make`` ended with status 2 on the floorplan check alone, whose scan-chain
+items did not yet follow test_mode's new buffer tree (fixed in 9bc1df4) and
+whose ``pads`` spare cluster stands 197 um from its unit against the plan's
+100 um (the cluster's unit changes in 9bc1df4; route-17's layout keeps the
+old one). Every other project check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (route-16)
+     - release 1.4 (route-17)
+   * - setup, func slow (sign-off)
+     - +0.165 ns
+     - +0.459 ns
+   * - hold, fast / slow / typical (sign-off)
+     - +0.106 / +0.233 / +0.147 ns
+     - +0.106 / +0.278 / +0.176 ns
+   * - shift setup, slow (sign-off)
+     - +4.35 ns
+     - +9.71 ns
+   * - capture hold, fast
+     - +0.077 ns
+     - +0.075 ns
+   * - routed base before the ECO (flow's report)
+     - setup -0.76 ns, hold -0.01 ns
+     - setup +0.30 ns, hold -0.05 ns
+   * - post-route ECO
+     - two rounds: 111 delay cells, 141 buffers, 29 diodes, 27 resized
+     - one round: 46 delay cells, 40 buffers, 9 diodes, 7 resized
+   * - logic cells, spare cells, placed cells
+     - 33,786, none, 45,175
+     - 33,404 and 382 spares (with 109 ties), 45,143
+   * - signal wire
+     - 2.692 m
+     - 2.341 m
+   * - idle power, full-load power
+     - 4.7% (1.485 of 31.714 mW), 104.1 mW
+     - 4.7% (1.484 of 31.335 mW), 103.7 mW
+   * - clock wire beyond the pin boxes
+     - 13.3%
+     - 12.7%
+   * - TDM leaf beyond its box; ``tdm_dout`` launch clock in shift
+     - 1,340 um; 4.65 ns after the edge
+     - 112 um (worst TDM net); 3.74 ns
+   * - parasitics row
+     - 8 nets
+     - 4 nets

@@ -23,3 +23,7 @@ route-14,whole sign-off in one make signoff from a clean checkout (ECO round 2 k
 route-15,whole sign-off in one make signoff from a clean checkout (ECO round 2 kept); make ended with status 0,-0.76 (base; flow); -1.511 (ECO round 1 check); +0.165 (sign-off func slow),-10.30; -49.07; 0,+0.106 (sign-off fast); +0.077 (capture fast),0,0 (drc passes),637860 um2 of cells (53.9% of the core with macros),"d4e7362; routed base and final ECO database equal to route-14's (5_2_route.odb sha1 a99d3c1c; 6_final.odb sha1 edc8bd95); SIGNOFF OPEN (28 passed; parasitics open on its tool row); mutants 96.7% / 85% of control; 12 bench runs, 22.5 s (route-14 35.6 s, the same bench); idle power 4.7% (1.485 of 31.714 mW); every project check passed; release bars SIGNOFF FAIL on the tool row alone (29 passed, record 20 of 20); HANDOFF CHECK PASSED"
 padres-dev,"release 1.3's metal-only ECO on a copy of route-15's database in the development build, whole sign-off without --record",+0.165 (sign-off func slow),0,+0.106 (sign-off fast); +0.077 (capture fast),0,0 (drc passes),637860 um2 of cells,"f0d5e1f's ECO scripts; ECO database equal to route-16's (sha1 2ccb3e6c); SIGNOFF FAIL on frozen (exceptions named nets where the check names instances), record (no rows yet) and parasitics (row added during the run); frozen alone then passed 21 of 21; full-load power 104.1 mW against 136.8, traced to the pads' open padres pins; every project check passed"
 route-16,whole sign-off of release 1.3 in one make signoff from a clean checkout: release 1.2's database rebuilt (sha1 checked) and the metal-only ECO on it; make ended with status 0,-0.76 (base; flow); -1.511 (ECO round 1 check); +0.165 (sign-off func slow),-10.30; -49.07; 0,+0.106 (sign-off fast); +0.077 (capture fast),0,0 (drc passes),637860 um2 of cells (53.9% of the core with macros),"6bc9064; base 6_final.odb sha1 edc8bd95 (release 1.2's); ECO database sha1 2ccb3e6c; frozen 21 of 21, 0 cells added/removed/resized/moved, 8 nets rerouted; GDS compare passed, only mask Metal3 changes (187.38 um2 beside the four pads); SIGNOFF OPEN (29 passed; parasitics open on its tool row, the same 8 port nets); full-load power 104.1 mW (136.8 before, open padres pins' artefact); every project check passed; release bars SIGNOFF FAIL on the tool row alone (30 passed, record 20 of 20); HANDOFF CHECK PASSED"
+respin-1,development run to the post-route ECO (two rounds) without spares; sign-off's parasitics check alone,+0.37 (base; flow); +0.310 (ECO round 1 check); +0.378 (round 2 check),0,-0.04 (base; flow); +0.094 (round 1 check); +0.102 (round 2 check),0,router 0,not read,"19eca37 before its hold margin of 0.1 ns: global route -0.403 before repair, +0.102 at the end, 3.06 m; 28 slew and 11 hold violations in the routed base (flow); ECO round 1 left 2 slew pins at 2.538 ns; parasitics check names 4 nets (mic_bias rcv_n rcv_p vref)"
+respin-2,development run to the ECO's first round with spares and the hold margin of 0.1 ns,+0.30 (base; flow); +0.703 (base; slow alone); +0.448 (ECO round 1 check),0,-0.05 (base; flow; afe_enable removal at adc_clk); -0.093 (base; slow alone; window SRAM A_DIN[15]); +0.097 (round 1 check),0,router 0,not read,"ae5b8da with 0c8e164 and 252ac31: global route -0.223 before repair, +0.058 / +0.080 at the end, 3.08 m; routed wire 2.34 m; 26 slew and 7 hold violations in the routed base (flow); ECO round 1 left u_afe/clk at 1.010 ns against 1.0 ns; clock wire of the base 12.7%"
+respin-3,development run from respin-2's tree to the routed base with the SRAM hold rule of a36fe59,+0.35 (base; flow); +0.768 (base; slow alone),0,met (base; flow); +0.138 (base; slow alone); -0.002 (base; fast alone; one scan input),0,router 0,not read,"a36fe59's global-route rule: 95 SRAM inputs given a delay cell; global route +0.045 / +0.100; 23 slew and 0 hold violations in the routed base (flow); clock wire of the base 12.8%"
+route-17,"release 1.4: make signoff from a clean clone of 24322cd to the routed base and the ECO; sign-off stopped on the netlist (spare tie nets named like their tie cells); ECO, seal and fill, sign-off and project checks again in the same clone at 50b7f52; make ended with status 2 (floorplan check)",+0.30 (base; flow); +0.459 (ECO round 1 check); +0.459 (sign-off func slow),0,-0.05 (base; flow); +0.106 (sign-off fast); +0.075 (capture fast),0,0 (drc passes),638616 um2 of cells (54.0% of the core with macros),"50b7f52; base 5_2_route.odb sha1 7475509c (respin-2's); ECO one round (46 delay cells, 40 buffers, 9 diodes, 7 resized), 109 nets renamed; SIGNOFF OPEN (28 passed; parasitics open on its tool row, 4 nets); floorplan check failed (scan chains behind buffered test_mode; pads spare cluster 197 um from its unit); idle 4.7%; clock wire 12.7%; 45,143 placed cells with 382 spares and 109 ties"
