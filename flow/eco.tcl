@@ -543,6 +543,13 @@ count_cells electrical
 buffer_macro_inputs 0.36 eco
 count_cells macro_inputs
 
+# The nets that the repairs above made have no parasitics until they are
+# read again (EST-0027, wire load models, which give no wire): route-18's
+# setup repair saw two violations and stopped at +0.270 ns, while the nets
+# of repair_design's fanout buffers, estimated from a global route
+# afterwards, gave +0.095 ns, and routed, -0.117 ns. Setup is repaired on
+# the changed nets' global routes.
+load_mode func
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 count_cells setup
 repair_timing -hold -hold_margin 0.1 -repair_tns 100

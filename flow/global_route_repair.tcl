@@ -43,6 +43,32 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_sram_hold.rpt
 puts "route: $mended SRAM inputs under 0.2 ns of hold given a delay cell"
 
+# The stage's antenna repair comes after its own repair_design, and each diode
+# is a load: in route-18 the diodes took five nets over Liberty's fanout limit
+# of 8 (17 loads on the clock gates' scan enable, nine of them diodes). Left to
+# the post-route ECO, repair_design split those nets with sg13g2_buf_1 cells
+# whose wires it could only estimate, and the ECO's check on the routed result
+# read setup -0.117 ns on one of them (0.28 pF at a 1.76 ns edge at the slow
+# corner), and -1.301 ns after a second round. Here the split is routed
+# globally and setup is repaired on its routes, without removing buffers, so
+# that no split is undone.
+estimate_parasitics -global_routing
+set fanout_before [sta::max_fanout_violation_count]
+global_route -start_incremental
+repair_design -verbose -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_fanout.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_fanout_setup.rpt
+estimate_parasitics -global_routing
+set fanout_after [sta::max_fanout_violation_count]
+# a clock net is the tree's and the post-route ECO's (split_clock_fanout), so
+# what is left is counted, not stopped on
+puts "route: fanout violations $fanout_before after the antenna diodes, $fanout_after after repair"
+
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
