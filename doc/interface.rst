@@ -315,8 +315,8 @@ Contention and ordering
      - takes effect at once; ``HOP_ENTRY`` is read at the next hop start
    * - history writer and window step on ``u_hist`` in one cycle
      - the writer goes first and the window step waits a cycle
-   * - history write of frame sample x[k] before the window step reads it
-     - the hop is marked and abandoned after its window step
+   * - history write of frame sample x[k] before a window step of the hop reads it
+     - the hop is marked and abandoned after that window step
    * - output reader and overlap-add step on ``u_ola``
      - the reader goes first (read, then write zero) and the step waits two cycles
    * - the two ports of a working bank

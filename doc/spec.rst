@@ -427,10 +427,11 @@ A due hop starts at once if the sequencer is waiting. Otherwise it is pending
 and starts when the running hop ends. A hop that becomes due while another is
 pending replaces it, and the replaced hop is dropped without being started.
 
-The history writer marks the running hop before or in its window step, or the pending hop, when
-it writes sample 32h + k (k >= 0, which replaces frame sample x[k]) before the
-window step has read x[k]. A marked hop runs its window step to the end and is
-then abandoned. A hop whose overlap-add step would start after the next hop has
+The history writer marks the running hop, or the pending hop, when it writes
+sample 32h + k (k >= 0, which replaces frame sample x[k]) before a window step
+of the hop has read x[k]. A window step that follows another one therefore
+finds the hop marked if any sample was written since the hop started. A marked
+hop runs its window step to the end and is then abandoned. A hop whose overlap-add step would start after the next hop has
 become due is abandoned there, because its first 32 output pairs are already
 being released. An abandoned or dropped hop adds nothing to the overlap-add
 ring, counts once in ``DROP_COUNT`` and sets ``STATUS.hop_dropped``. A hop
@@ -633,11 +634,11 @@ Resets
      - effect
      - minimum length
    * - ``rst_n`` pad (chip reset)
-     - asserts asynchronously in every domain; released through a synchronizer on ``clk`` and one on ``tdm_bclk``; clears every register, then the rings are cleared
+     - asserts asynchronously in every domain, except for the registers that drive SRAM pins (see below); released through a synchronizer on ``clk`` and one on ``tdm_bclk``; clears every register, then the rings are cleared
      - 20 ns low; release is seen 2 cycles later in each domain
    * - ``CTRL.soft_reset`` (core reset)
      - resets the sequencer, datapath and ``afe_if`` pointers; keeps registers and memories; the rings are cleared when it is released
-     - one SPI write frame to set and one to clear (at least 2 ``clk`` cycles)
+     - one SPI write frame to set and one to clear (at least 24 ``clk`` cycles, so that it spans a falling edge of ``adc_clk``)
    * - ``spi_cs_n`` high (frame reset)
      - clears the bit counter, command and frame decode of ``spi_slave``, keeps the held words and toggles
      - half an SCLK cycle (50 ns), and 4 ``clk`` cycles after a chip reset
@@ -652,6 +653,19 @@ rest of a frame that the chip reset cut is ignored, and only a later falling
 ``spi_cs_n`` starts a frame. With ``test_mode`` high the three local resets
 are forced inactive and the synchronizers are bypassed, so every reset pin
 follows ``rst_n`` alone.
+
+No reset changes an SRAM's enable, write enable, address or data pins between
+clock edges. The registers that drive them take the chip reset at the next
+``clk`` edge, from a copy of the core reset without an asynchronous reset
+(``rst_sram_n``), and the memory port's enables take it as a synchronous
+reset. The SRAM clock gates close at once, so a write whose edge comes after
+the reset is not made, and one whose edge the gate has already passed is made
+with unchanged pins. Only the word in flight can be lost.
+
+The registers that launch ``rcv_data``, ``rcv_strobe`` and ``tdm_dout`` on a
+falling edge take the core reset and the TDM port reset only at that edge, so
+those pins change only on the falling edge of ``adc_clk`` and ``tdm_bclk``.
+The chip reset clears them at once.
 
 The core reset is set and cleared by SPI write frames, and the host port
 serves one frame at a time, so a core reset never meets a host memory access.

@@ -3,6 +3,7 @@ module afe_if (
   input  logic        adc_clk,
   input  logic        rst_chip_n,
   input  logic        rst_core_n,
+  input  logic        rst_sram_n,
   input  logic        scan_en,
   input  logic [15:0] afe_mic0,
   input  logic [15:0] afe_mic1,
@@ -87,8 +88,18 @@ module afe_if (
   logic        clk_sample;
 
   // converter capture and launch
-  always_ff @(negedge adc_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // The core reset comes from a clk register, so it is applied here at the falling edge and
+  // not as an asynchronous reset: the converter samples rcv_data and rcv_strobe at its rising
+  // edge, and only the chip reset may change them between falling edges.
+  always_ff @(negedge adc_clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      mic0_negq <= 16'd0;
+      mic1_negq <= 16'd0;
+      strobe_tgl_negq <= 1'b0;
+      rcv_negq <= 16'd0;
+      rcv_seen_negq <= 1'b0;
+      rcv_strobe_negq <= 1'b0;
+    end else if (!rst_core_n) begin
       mic0_negq <= 16'd0;
       mic1_negq <= 16'd0;
       strobe_tgl_negq <= 1'b0;
@@ -158,7 +169,6 @@ module afe_if (
       run_last_q <= 1'b1;
       clearing_q <= 1'b0;
       clear_done_q <= 1'b0;
-      hist_addr_q <= 9'd0;
       sample_count_q <= 9'd0;
     end else begin
       clear_request_q <= 1'b0;
@@ -170,13 +180,6 @@ module afe_if (
         clear_done_q <= 1'b1;
       end
       if (clear_start) begin
-        hist_addr_q <= 9'd0;
-      end else if (clearing_q) begin
-        hist_addr_q <= hist_addr_q + 9'd1;
-      end else if (run_new) begin
-        hist_addr_q <= sample_count_q;
-      end
-      if (clear_start) begin
         sample_count_q <= 9'd0;
       end else if (run_new) begin
         sample_count_q <= sample_count_q + 9'd1;
@@ -184,13 +187,32 @@ module afe_if (
     end
   end
 
-  // history writer and output reader claims
-  always_ff @(posedge clk_sample or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // ring pins, reset through rst_sram_n so that a chip reset moves them only at a clock edge
+  always_ff @(posedge clk_sample or negedge rst_sram_n) begin
+    if (!rst_sram_n) begin
+      hist_addr_q <= 9'd0;
       hist_wdata_q <= 32'd0;
       hist_claim_q <= 1'b0;
       ola_claim_q <= 1'b0;
       ola_we_q <= 1'b0;
+    end else begin
+      if (clear_start) begin
+        hist_addr_q <= 9'd0;
+      end else if (clearing_q) begin
+        hist_addr_q <= hist_addr_q + 9'd1;
+      end else if (run_new) begin
+        hist_addr_q <= sample_count_q;
+      end
+      hist_wdata_q <= run_new ? {mic1_negq, mic0_negq} : 32'd0;
+      hist_claim_q <= clear_next || run_new;
+      ola_claim_q <= clear_next || run_new || read1_q;
+      ola_we_q <= clear_next || read1_q;
+    end
+  end
+
+  // history writer and output reader claims
+  always_ff @(posedge clk_sample or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       read1_q <= 1'b0;
       read2_q <= 1'b0;
       read3_q <= 1'b0;
@@ -198,10 +220,6 @@ module afe_if (
       take2_q <= 1'b0;
       take3_q <= 1'b0;
     end else begin
-      hist_wdata_q <= run_new ? {mic1_negq, mic0_negq} : 32'd0;
-      hist_claim_q <= clear_next || run_new;
-      ola_claim_q <= clear_next || run_new || read1_q;
-      ola_we_q <= clear_next || read1_q;
       read1_q <= run_new;
       read2_q <= read1_q && !clear_next;
       read3_q <= read2_q && !clear_next;

@@ -98,11 +98,23 @@ module bank_port #(
       else $error("bank %0d: write and read of word %0d in one cycle", BANK, wr_addr_q);
   end
 
+  // The clock stops in a reset, so the checks below look back only over edges
+  // since the last reset. In the first 11 edges no pass write may come.
+  logic [3:0] history_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_q <= 4'd0;
+    end else if (history_q != 4'd11) begin
+      history_q <= history_q + 4'd1;
+    end
+  end
+
   // every pass read is written back exactly 11 edges after the bank sampled its address
   loop_latency_check: assert property (@(posedge clk)
-    !pass_mode || wr_men_q == $past(pass_mode && rd_men_q, 11));
+    !pass_mode || wr_men_q == (history_q == 4'd11 && $past(pass_mode && rd_men_q, 11)));
 
   loop_address_check: assert property (@(posedge clk)
-    !(pass_mode && wr_men_q) || wr_addr_q == $past(rd_addr_q, 11));
+    !(pass_mode && wr_men_q) || (history_q == 4'd11 && wr_addr_q == $past(rd_addr_q, 11)));
 
 endmodule

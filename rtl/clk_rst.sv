@@ -23,6 +23,7 @@ module clk_rst (
   output logic tdm_clk,
   output logic rst_chip_n,
   output logic rst_core_n,
+  output logic rst_sram_n,
   output logic rst_spi_frame_n,
   output logic rst_tdm_n,
   output logic rst_tdm_port_n
@@ -32,6 +33,7 @@ module clk_rst (
   logic       divider_q;
   logic       test_mode_n;
   logic       core_reset_n_q;
+  logic       sram_reset_n_q;
   logic       cs_high_sync;
   logic       spi_released_q;
   logic       spi_release_pulse_q;
@@ -130,6 +132,17 @@ module clk_rst (
   end
 
   assign rst_core_n = test_mode ? rst_n_pad : core_reset_n_q;
+
+  // SRAM port reset
+  // The registers that drive SRAM pins take the core reset from this copy, which has no
+  // asynchronous reset, so that a chip reset changes those pins only just after a clk edge.
+  // rst_chip_n stays low for two edges after rst_n rises, so the copy is low at an edge of
+  // every chip reset.
+  always_ff @(posedge clk_pad) begin
+    sram_reset_n_q <= rst_chip_n && !soft_reset;
+  end
+
+  assign rst_sram_n = test_mode ? rst_n_pad : sram_reset_n_q;
 
   // spi frame reset, locked after a chip reset until spi_cs_n is seen high
   sync_2ff u_sync_cs (

@@ -52,17 +52,26 @@ module mem_port (
   // request registers, offered to the memory for one cycle
   always_ff @(posedge clk_access or negedge rst_n) begin
     if (!rst_n) begin
-      men_q <= 4'd0;
       read_q <= 4'd0;
       rvalid_q <= 1'b0;
       sel_q <= 2'd0;
     end else begin
-      men_q <= mem_req ? 4'b0001 << mem_sel : 4'd0;
       read_q <= we_q ? 4'd0 : men_q;
       rvalid_q <= read_q != 4'd0;
       if (mem_req) begin
         sel_q <= mem_sel;
       end
+    end
+  end
+
+  // The enables also select the memories' address and data, so the chip reset clears them
+  // at a clock edge, which the gate above gives while reset. host_open closes the memories'
+  // clock gates at once instead.
+  always_ff @(posedge clk_access) begin
+    if (!rst_n) begin
+      men_q <= 4'd0;
+    end else begin
+      men_q <= mem_req ? 4'b0001 << mem_sel : 4'd0;
     end
   end
 
@@ -89,6 +98,6 @@ module mem_port (
   assign host_we = we_q;
   assign host_addr = addr_q;
   assign host_wdata = wdata_q;
-  assign host_open = men_q | read_q;
+  assign host_open = rst_n ? men_q | read_q : 4'd0;
 
 endmodule

@@ -3,6 +3,7 @@ module sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sram_n,
   input  logic        ctrl_run,
   input  logic [8:0]  hop_entry,
   input  logic        sample_strobe,
@@ -84,7 +85,7 @@ module sequencer #(
   logic        mute_q;
   logic        marked_q;
   logic        hop_cleared_q;
-  logic        window_done_q;
+  logic        replaced_q;
   logic [9:0]  served_q;
   logic        pending_q;
   logic [3:0]  pending_frame_q;
@@ -112,16 +113,20 @@ module sequencer #(
   logic [3:0]  due_frame;
   logic [8:0]  written;
   logic [8:0]  frame_offset;
+  logic        read_before;
   logic        overwrite;
+  logic        replaced;
 
   assign due = sample_strobe && sample_count[4:0] == 5'd0;
   assign due_frame = sample_count[8:5];
   assign written = sample_count - 9'd1;
   assign frame_offset = written - {frame_q, 5'd0};
 
-  // a write marks the hop while the window step has not read the sample it replaces
-  assign overwrite = sample_strobe && busy_q && !window_done_q
-                  && served_q <= {1'b0, frame_offset[7:0], frame_offset[8]};
+  // A write marks the hop unless the running window step has already read the sample that it
+  // replaces. That sample is still new to a later window step, which replaced_q marks.
+  assign read_before = step_kind_q == StepWindow && served_q > {1'b0, frame_offset[7:0], frame_offset[8]};
+  assign overwrite = sample_strobe && busy_q && !read_before;
+  assign replaced = sample_strobe && busy_q && read_before;
 
   // pending hop after this cycle's strobe
   logic        hop_open;
@@ -241,14 +246,12 @@ module sequencer #(
       state_q <= Halted;
       running_q <= 1'b0;
       busy_q <= 1'b0;
-      pc_q <= 9'd0;
-      code_men_q <= 1'b0;
       frame_q <= 4'd0;
       prog_q <= 1'b0;
       mute_q <= 1'b0;
       marked_q <= 1'b0;
       hop_cleared_q <= 1'b0;
-      window_done_q <= 1'b0;
+      replaced_q <= 1'b0;
       served_q <= 10'd0;
       drained_q <= 1'b0;
       pending_q <= 1'b0;
@@ -274,7 +277,6 @@ module sequencer #(
         buffer_shift_q[b] <= 2'd0;
       end
     end else begin
-      code_men_q <= 1'b0;
       step_start_q <= 1'b0;
       hop_done_q <= 1'b0;
       drained_q <= state_q == Drain && drained;
@@ -285,6 +287,9 @@ module sequencer #(
       pending_marked_q <= pending_marked_next;
       if (overwrite) begin
         marked_q <= 1'b1;
+      end
+      if (replaced) begin
+        replaced_q <= 1'b1;
       end
       if (busy_q && !clear_done) begin
         hop_cleared_q <= 1'b1;
@@ -302,6 +307,7 @@ module sequencer #(
         Halted: begin
           if (ctrl_run) begin
             running_q <= 1'b1;
+            exponent_q <= 5'd0;
             state_q <= Waiting;
           end
         end
@@ -345,13 +351,17 @@ module sequencer #(
                 if (func == FuncOla) begin
                   exponent_q <= buffer_exp_q[word_src];
                 end
+                if (func == FuncWindow) begin
+                  served_q <= 10'd0;
+                  if (replaced_q) begin
+                    marked_q <= 1'b1;
+                  end
+                end
                 index_q <= 8'd0;
                 sub_q <= 2'd0;
                 state_q <= Run;
               end
               default: begin
-                pc_q <= pc_q + 9'd1;
-                code_men_q <= 1'b1;
                 state_q <= Fetch;
               end
             endcase
@@ -391,7 +401,6 @@ module sequencer #(
               StepWindow: begin
                 buffer_exp_q[wr_buffer_q] <= 5'd0;
                 buffer_shift_q[wr_buffer_q] <= shift_of(mac_headroom);
-                window_done_q <= 1'b1;
               end
               StepPass: begin
                 buffer_exp_q[wr_buffer_q] <= buffer_exp_q[wr_buffer_q] + {3'd0, prescale_q};
@@ -410,8 +419,6 @@ module sequencer #(
               busy_q <= 1'b0;
               state_q <= HopEnd;
             end else begin
-              pc_q <= pc_q + 9'd1;
-              code_men_q <= 1'b1;
               state_q <= Fetch;
             end
           end
@@ -431,7 +438,6 @@ module sequencer #(
       // The overlap-add step stops in the clear's first cycle, while the clear still
       // holds the ring port, and step_stop empties the address and MAC pipelines.
       if (step_stop) begin
-        code_men_q <= 1'b0;
         step_kind_q <= StepNone;
         ended_done_q <= 1'b0;
         busy_q <= 1'b0;
@@ -440,13 +446,11 @@ module sequencer #(
 
       // a hop starts with its first macrocode fetch
       if (start_now) begin
-        pc_q <= hop_entry;
-        code_men_q <= 1'b1;
         busy_q <= 1'b1;
         frame_q <= start_frame;
         marked_q <= start_marked;
         hop_cleared_q <= 1'b0;
-        window_done_q <= 1'b0;
+        replaced_q <= 1'b0;
         served_q <= 10'd0;
         prog_q <= prog_sel;
         mute_q <= !mute_n;
@@ -454,6 +458,33 @@ module sequencer #(
       end
       if (state_q == HopEnd) begin
         pending_q <= 1'b0;
+      end
+
+      // A ring clear clears the exponent, at the start of a run above and here for a clear
+      // that meets a running hop, so that an overlap-add step that it stopped leaves none.
+      if (!clear_done && state_q != Halted) begin
+        exponent_q <= 5'd0;
+      end
+    end
+  end
+
+  // macrocode fetch, reset through rst_sram_n because it drives the code memory's pins
+  logic fetch_next;
+
+  assign fetch_next = (state_q == Decode && !decode_abandon && func > FuncOla)
+                   || (state_q == Drain && drained_q && !(step_kind_q == StepWindow && marked_q));
+
+  always_ff @(posedge clk or negedge rst_sram_n) begin
+    if (!rst_sram_n) begin
+      pc_q <= 9'd0;
+      code_men_q <= 1'b0;
+    end else if (start_now) begin
+      pc_q <= hop_entry;
+      code_men_q <= 1'b1;
+    end else begin
+      code_men_q <= fetch_next && !step_stop;
+      if (fetch_next) begin
+        pc_q <= pc_q + 9'd1;
       end
     end
   end

@@ -98,8 +98,10 @@ module tdm_port (
   end
 
   // dout launch
-  always_ff @(negedge tdm_clk or negedge rst_port_n) begin
-    if (!rst_port_n) begin
+  // The port reset comes from the enable synchronizer on the rising edge, so it reaches
+  // dout only through framed_q at the next falling edge, never between falling edges.
+  always_ff @(negedge tdm_clk or negedge rst_tdm_n) begin
+    if (!rst_tdm_n) begin
       dout_negq <= 1'b0;
     end else begin
       dout_negq <= dout_next;

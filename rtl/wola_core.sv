@@ -41,6 +41,7 @@ module wola_core #(
   logic tdm_clk;
   logic rst_chip_n;
   logic rst_core_n;
+  logic rst_sram_n;
   logic rst_spi_frame_n;
   logic rst_tdm_n;
   logic rst_tdm_port_n;
@@ -224,6 +225,7 @@ module wola_core #(
     .tdm_clk        (tdm_clk),
     .rst_chip_n     (rst_chip_n),
     .rst_core_n     (rst_core_n),
+    .rst_sram_n     (rst_sram_n),
     .rst_spi_frame_n(rst_spi_frame_n),
     .rst_tdm_n      (rst_tdm_n),
     .rst_tdm_port_n (rst_tdm_port_n)
@@ -299,6 +301,7 @@ module wola_core #(
     .adc_clk        (adc_clk),
     .rst_chip_n     (rst_chip_n),
     .rst_core_n     (rst_core_n),
+    .rst_sram_n     (rst_sram_n),
     .scan_en        (scan_en),
     .afe_mic0       (afe_mic0),
     .afe_mic1       (afe_mic1),
@@ -370,6 +373,7 @@ module wola_core #(
   ) u_seq (
     .clk          (clk_seq),
     .rst_n        (rst_core_n),
+    .rst_sram_n   (rst_sram_n),
     .ctrl_run     (ctrl_run),
     .hop_entry    (hop_entry),
     .sample_strobe(sample_strobe),
@@ -418,7 +422,7 @@ module wola_core #(
     .NUM_CMUL(NUM_CMUL)
   ) u_agu (
     .clk        (clk_seq),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_sram_n),
     .step_kind  (step_kind),
     .pass       (pass),
     .frame      (frame),
@@ -483,7 +487,7 @@ module wola_core #(
 
   mac u_mac (
     .clk        (clk_mac),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_sram_n),
     .step_start (step_start),
     .step_kind  (step_kind),
     .mute       (mute),
@@ -515,7 +519,7 @@ module wola_core #(
   // working banks, port B reads and port A writes
   bank_port #(.BANK(2'd0)) u_bank_port0 (
     .clk         (clk_dp),
-    .rst_n       (rst_core_n),
+    .rst_n       (rst_sram_n),
     .pass_mode   (step_kind == StepPass),
     .pass        (pass),
     .rd_buffer   (rd_buffer),
@@ -542,7 +546,7 @@ module wola_core #(
 
   bank_port #(.BANK(2'd1)) u_bank_port1 (
     .clk         (clk_dp),
-    .rst_n       (rst_core_n),
+    .rst_n       (rst_sram_n),
     .pass_mode   (step_kind == StepPass),
     .pass        (pass),
     .rd_buffer   (rd_buffer),
@@ -569,7 +573,7 @@ module wola_core #(
 
   bank_port #(.BANK(2'd2)) u_bank_port2 (
     .clk         (clk_dp),
-    .rst_n       (rst_core_n),
+    .rst_n       (rst_sram_n),
     .pass_mode   (step_kind == StepPass),
     .pass        (pass),
     .rd_buffer   (rd_buffer),
@@ -596,7 +600,7 @@ module wola_core #(
 
   bank_port #(.BANK(2'd3)) u_bank_port3 (
     .clk         (clk_dp),
-    .rst_n       (rst_core_n),
+    .rst_n       (rst_sram_n),
     .pass_mode   (step_kind == StepPass),
     .pass        (pass),
     .rd_buffer   (rd_buffer),
@@ -810,9 +814,20 @@ module wola_core #(
   ola_clear_check: assert property (@(posedge clk_free)
     !(ring_clear && $past(ring_clear)) || (!queue_valid && !eng_ola_men));
 
-  // a pass's first read is sampled only after every write of the step before it
+  // A pass's first read is sampled only after every write of the step before it. clk_dp stops
+  // in a reset, so the check skips the first edge after one, whose past is older.
+  logic dp_history_q;
+
+  always_ff @(posedge clk_dp or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dp_history_q <= 1'b0;
+    end else begin
+      dp_history_q <= 1'b1;
+    end
+  end
+
   pass_order_check: assert property (@(posedge clk_dp)
-    !$past(step_start && step_kind == StepPass)
+    !(dp_history_q && $past(step_start && step_kind == StepPass))
     || (|bank_b_men && bank_a_men == 4'd0 && !mac_busy && !$past(bf_busy)));
 
 endmodule

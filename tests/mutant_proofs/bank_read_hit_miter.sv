@@ -80,6 +80,7 @@ module miter (
     .clk          (clk),
     .clock_enable (en_seq),
     .rst_n        (rst_n),
+    .rst_sram_n   (rst_n),
     .ctrl_run     (ctrl_run),
     .hop_entry    (hop_entry),
     .sample_strobe(sample_strobe),

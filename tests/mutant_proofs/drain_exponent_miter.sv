@@ -79,6 +79,7 @@ module miter (
   sequencer u_gold (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_sram_n (rst_n),
     .ctrl_run(ctrl_run),
     .hop_entry(hop_entry),
     .sample_strobe(sample_strobe),
@@ -126,6 +127,7 @@ module miter (
   sequencer_mutated u_gate (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_sram_n (rst_n),
     .ctrl_run(ctrl_run),
     .hop_entry(hop_entry),
     .sample_strobe(sample_strobe),

@@ -91,6 +91,7 @@ module miter (
       .clk          (clk),
       .clock_enable (en_seq),
       .rst_n        (rst_core_n),
+      .rst_sram_n   (rst_core_n),
       .ctrl_run     (ctrl_run),
       .hop_entry    (hop_entry),
       .sample_strobe(sample_strobe),
@@ -218,7 +219,7 @@ module miter (
     assert (g_copy[0].u_seq.mute_q == g_copy[1].u_seq.mute_q);
     assert (g_copy[0].u_seq.marked_q == g_copy[1].u_seq.marked_q);
     assert (g_copy[0].u_seq.hop_cleared_q == g_copy[1].u_seq.hop_cleared_q);
-    assert (g_copy[0].u_seq.window_done_q == g_copy[1].u_seq.window_done_q);
+    assert (g_copy[0].u_seq.replaced_q == g_copy[1].u_seq.replaced_q);
     assert (g_copy[0].u_seq.served_q == g_copy[1].u_seq.served_q);
     assert (g_copy[0].u_seq.drained_q == g_copy[1].u_seq.drained_q);
     assert (g_copy[0].u_seq.pending_q == g_copy[1].u_seq.pending_q);

@@ -288,6 +288,7 @@ module miter (
     .clk          (clk),
     .clock_enable (gold_en_seq),
     .rst_n        (gold_core_reset_n),
+    .rst_sram_n   (gold_core_reset_n),
     .ctrl_run     (gold_host.ctrl_run),
     .hop_entry    (gold_host.hop_entry),
     .sample_strobe(sample_strobe),
