@@ -52,6 +52,34 @@ module afe (
     end
   end
 
+  // converter inputs: launched at the falling edge of clk, 40 ns setup and 5 ns hold
+  realtime fall_time = -1.0;
+  realtime input_change_time = -1.0;
+
+  always @(negedge clk)
+    fall_time = $realtime;
+
+  function automatic void launch_fault(input string message);
+    wola_tb_pkg::launch_fault = $sformatf("converter %s at %0.1f ns", message, $realtime / 1ns);
+    wola_tb_pkg::launch_faults++;
+  endfunction
+
+  always @(rcv_data or rcv_strobe or enable) begin
+    if (wola_tb_pkg::pin_check && $realtime != wola_tb_pkg::chip_reset_time) begin
+      input_change_time = $realtime;
+      if ($realtime != fall_time)
+        launch_fault($sformatf("inputs changed %0.1f ns after a rising edge of its clock, not at a falling edge (rcv_strobe %b, rcv_data 0x%04h, enable %b)",
+                               ($realtime - wola_tb_pkg::adc_rise_time) / 1ns, rcv_strobe, rcv_data, enable));
+      else if ($realtime - wola_tb_pkg::adc_rise_time < 5ns)
+        launch_fault("inputs changed within the 5 ns hold time");
+    end
+  end
+
+  always @(posedge clk)
+    if (wola_tb_pkg::pin_check && input_change_time >= 0 && $realtime - input_change_time < 40ns)
+      launch_fault($sformatf("inputs changed %0.1f ns before a rising edge of its clock, inside the 40 ns setup time",
+                             ($realtime - input_change_time) / 1ns));
+
   // microphone pairs, one every strobe_period cycles while enabled, from pair later_first on
   // every later_period cycles when that is set
   always @(posedge clk) begin

@@ -38,8 +38,9 @@
     string what;
     bit chip;
     int offset;
-    watchdog_ns = 8.0e6;
+    watchdog_ns = 12.0e6;
     first_reset();
+    twiddle_write_first();
 
     // core reset, then chip reset, each at two adjacent clk cycles
     for (int k = 0; k < 4; k++) begin
@@ -82,4 +83,8 @@
       check_counts(what);
       halt(what);
     end
+
+    // resets in a forward pass and at the start of one, with no host access after them
+    reset_then_unwritten_buffer();
+    reset_at_pass_start();
   endtask

@@ -261,4 +261,13 @@
     wait_ns(2000.0);
     midreset_after_core(sclk_edge + 250ns, 8, "core reset in a converter word");
     halt("midreset");
+
+    // chip resets between clk edges in host writes and in passes
+    window_write_resets();
+    load_memories();
+    pass_resets();
+
+    // core reset with rcv_strobe high
+    core_reset_in_strobes("core reset with a strobe in every converter cycle");
+    halt("midreset");
   endtask

@@ -1382,6 +1382,9 @@ module wola_tb;
     slip_check("tdm end");
     if (tdm_new_frames < 20)
       fail($sformatf("tdm: only %0d frames carried new pairs", tdm_new_frames));
+    strobe_period = 8;
+    wait_frames(2);
+    tdm_clear_on_one("tdm enable cleared while a 1 goes out");
     halt("tdm");
     test_mode_capture();
   endtask
@@ -1952,6 +1955,7 @@ module wola_tb;
       fail($sformatf("drops_24: STATUS 0x%08h, expected hop_dropped and no hop_done", status));
     burst_first = 0;
     burst_length = 0;
+    second_window();
   endtask
 
   // tones: one microphone through one band (review finding 3), full-scale tones at bins 0, 64
@@ -2027,10 +2031,15 @@ module wola_tb;
     expect_reg(ADDR_HOP_COUNT, 32'd13, '1, "rerun: HOP_COUNT after the third stream");
     expect_reg(ADDR_DROP_COUNT, 32'd1, '1, "rerun: DROP_COUNT after the third stream");
     halt("rerun");
+    exponent_after_clear();
   endtask
 
   `include "reset_cases.svh"
   `include "bank_cases.svh"
+  `include "launch_cases.svh"
+  `include "pass_reset_cases.svh"
+  `include "step_cases.svh"
+  `include "sram_cases.svh"
 
   task automatic dispatch();
     case (test_name)

@@ -29,4 +29,13 @@ package wola_tb_pkg;
   longint unsigned rcv_cycle [RCV_DEPTH];
   realtime rcv_time [RCV_DEPTH];
 
+  // pin timing checks, armed by the bench; the chip reset may change pins at any time
+  bit pin_check = 1'b0;
+  realtime chip_reset_time = -1.0;
+  realtime clk_rise_time = -1.0;
+  int unsigned launch_faults = 0;
+  string launch_fault = "";
+  int unsigned sram_faults = 0;
+  string sram_fault = "";
+
 endpackage
