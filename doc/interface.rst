@@ -45,7 +45,7 @@ terminal (``pad``).
    * - ``spi_miso``
      - out
      - spi_sclk
-     - SPI data out, changed on the falling edge; 0 while ``spi_cs_n`` is high
+     - SPI data out, changed on the falling edge
    * - ``tdm_bclk``
      - in
      -
@@ -123,8 +123,9 @@ Registers
 
 Registers and memories share one 16-bit word address space. Every register is
 32 bits. Unused bits read 0. Addresses that hold nothing read 0 and ignore
-writes. Registers keep their values through the core reset (``CTRL.soft_reset``)
-and are cleared by the chip reset.
+writes. Registers keep their values through the core reset
+(``CTRL.soft_reset``), the sticky bits of ``STATUS`` included, and are cleared
+by the chip reset.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +171,9 @@ and are cleared by the chip reset.
      - RO
      - [4:0] block exponent E of the last overlap-add step
 
-The counters and ``EXPONENT`` are cleared when the rings are cleared (at start,
-after the chip reset and after the core reset).
+The counters and ``EXPONENT`` are held at 0 while the rings are cleared (at
+start, after the chip reset and after the core reset). A pair discarded during
+a clear therefore sets ``STATUS.tx_slip`` but is not counted in ``SLIP_COUNT``.
 
 ``irq`` is the OR of ``STATUS[11:8] & IRQ_EN[11:8]``. A sticky bit that is set
 in the same cycle as a write of 1 clears it stays set.
@@ -197,7 +199,7 @@ Memories
    * - 0x3000 to 0x30FF
      - twiddles
      - 256
-     - W^k, cos in bits 15:0, -sin in bits 31:16
+     - W^k, cos in bits 15:0, -sin in bits 31:16; the host must load exactly the table in *Memory map and layouts* of the design specification
    * - 0x4000 to 0x40FF
      - gains
      - 256
@@ -208,9 +210,9 @@ the history and overlap-add rings are cleared after each reset.
 
 Memories are reached only while ``STATUS.running`` is 0. An access while it is
 1 is dropped, a read returns 0 and ``STATUS.host_error`` is set. A read frame
-always fetches one word beyond the last word clocked out, so a read that ends
-at the last word before a memory's window while running also sets
-``host_error``.
+fetches the two words that follow the last word clocked out, so a read that
+ends within two words of a memory's window while running also sets
+``host_error`` (a one-word read at 0x0FFE, for example).
 
 SPI frames
 ==========
@@ -226,7 +228,7 @@ then data words of 32 bits until ``spi_cs_n`` rises.
    * - 0x02 write
      - data words; each complete word is written to the address, which then counts up
    * - 0x03 read
-     - 8 turnaround clocks (``spi_miso`` is 0), then data words read from the address, which counts up
+     - 8 turnaround clocks, then data words read from the address, which counts up
 
 Any other command byte makes the rest of the frame be ignored. A write word cut
 short by ``spi_cs_n`` rising is discarded. Consecutive words in a frame are 32
@@ -236,14 +238,17 @@ from 0xFFFF to 0x0000.
 A write word is written into its memory at the sixth rising edge of ``clk``
 after the SCLK rising edge that clocks in its bit 0, when that SCLK edge lies
 more than 1 ns from a rising edge of ``clk`` (nearer, the request synchronizer
-can take one edge more). A chip reset asserted before that ``clk`` edge
-discards the word and leaves the memory as it was. A chip reset asserted after
-it leaves the word written. A read frame never changes a memory.
+can take one edge more). A register write takes effect two edges earlier, at
+the fourth, and the same 1 ns rule applies. A chip reset asserted before the
+sixth edge discards a memory word and leaves the memory as it was. A chip reset
+asserted after it leaves the word written. A read frame never changes a
+memory.
 
 ``spi_cs_n`` must be high for at least 100 ns between frames, and must fall at
 least 50 ns before the first rising edge of SCLK. The first data bit of a read
 (bit 31) is valid on ``spi_miso`` after the falling edge that follows rising
 edge 32 of the frame, and is sampled by the host at rising edge 33.
+``spi_miso`` is 0 except while the data words of a read frame are clocked out.
 
 TDM frame
 =========

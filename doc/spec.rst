@@ -85,16 +85,17 @@ the following, and the cycle figures are those of ``NUM_CMUL`` = 2.
    * - 10
      - OLA src 1
      - apply the synthesis window and add into the overlap-add ring
-     - 2 a point, 520
+     - 2 a point, and 1 more every 4 points where a sum's write to the ring holds up a ring read, 585
    * - 11
      - END
      -
      -
 
-With about 100 cycles of fetch, decode and step changes the hop is budgeted at
-2,600 cycles of the 153,600 in a hop at 24 kHz (3,100 with ``NUM_CMUL`` = 1,
-2,100 with 3). Stalls for history writes and output reads come on top (one and
-two cycles for each strobe that falls inside the window and overlap-add steps).
+With 3 cycles of fetch and decode for each of its 12 words the hop takes 2,539
+cycles, against a budget of 2,600 of the 153,600 in a hop at 24 kHz (3,100
+with ``NUM_CMUL`` = 1, 2,100 with 3). Stalls for history writes and output
+reads come on top (one and two cycles for each strobe that falls inside the
+window and overlap-add steps).
 The sequencer's busy flag is high from the first macrocode fetch of a hop to
 the cycle after its END word or its abandonment, and the ``busy`` pin follows
 it one cycle later from a register at its pad, so the number of ``clk`` cycles
@@ -134,10 +135,12 @@ T(k) is W^k = exp(-2*pi*i*k/256) for a forward pass and its conjugate for an
 inverse pass. y_k is written back to the position of a_k. The sums b and y are
 exact (17 and 18 bits). Where k is a multiple of 64, T(k) is 1, -i, -1 or i
 (conjugated for inverse), and it is applied by swapping and negating the exact
-18-bit parts, never through a multiplier. Otherwise T(k) = (wr, wi) is read
-from the twiddle memory at address k mod 256 (conjugated for an inverse pass:
-wi negated, which is exact since no used entry holds -32768 in the imaginary
-part except k = 64, which is a multiple of 64), and::
+18-bit parts, never through a multiplier. Otherwise T(k) = (wr, wi) is word
+k mod 256 of the twiddle table in *Memory map and layouts*, read from the
+twiddle memory or, in pass 0, derived from the words read for another
+butterfly. An inverse pass negates wi, which is exact since no used entry
+holds -32768 in the imaginary part except k = 64, which is a multiple of 64.
+Then::
 
    re = yr*wr - yi*wi            im = yr*wi + yi*wr          (exact, 35 bits)
    out = sat(rnd(re, 15)), sat(rnd(im, 15))
@@ -221,7 +224,10 @@ Memory map and layouts
      - host while halted, else core
 
 The twiddle table holds ``min(32767, round(32768 * cos))`` and likewise for
--sin, so W^64 = (0, -32768) is exact. Entries 0 and 192 are never read.
+-sin, so W^64 = (0, -32768) is exact. Entries 0 and 192 are never read. The
+host must load exactly this table. Pass 0 derives the twiddles of butterfly
+64 - j from those read for butterfly j (*Twiddle schedule*), so other values
+give results that differ from the formulas.
 
 Every macro has ``A_DLY`` and ``B_DLY`` tied high, its BIST inputs tied
 inactive and ``MEN`` low in every cycle without an access. Each SRAM wrapper
@@ -412,8 +418,10 @@ Macrocode
      - reserved
      - written as 0, ignored
 
-A no-operation word takes one fetch and does nothing. A program that runs off
-the end of the macrocode memory wraps to address 0.
+A function ignores the fields that it does not use (pass and inverse outside
+PASS, src outside GAIN and OLA, dst in OLA). A no-operation word takes one
+fetch and does nothing. A program that runs off the end of the macrocode
+memory wraps to address 0.
 
 Hop timing
 ----------
@@ -452,7 +460,9 @@ clear are zero.
 Start, halt and clear
 ---------------------
 
-Setting ``CTRL.run`` starts the sequencer. Both rings are then cleared (512
+Setting ``CTRL.run`` starts the sequencer. ``STATUS.running`` rises in the
+cycle after it, so it is 1 through the clear that follows and the host
+memories are refused then (*Host memory access*). Both rings are cleared (512
 writes each, zero), and the same clear runs after the chip reset and after the
 core reset. Strobes during a clear are ignored. When the clear is done,
 ``STATUS.clear_done`` is set and sample counting starts at 0. Clearing
@@ -460,9 +470,12 @@ core reset. Strobes during a clear are ignored. When the clear is done,
 running hop finish, drops a pending one and then halts the sequencer
 (``STATUS.running`` falls). A hop that is still running when a clear starts
 (``CTRL.run`` set again before it has finished) is abandoned, and its
-overlap-add step, if it has begun, stops in the clear's first cycle. While halted or clearing, each strobe still produces an output pair, which is
-zero, so the receiver and the TDM port send zeros. With the TDM port disabled
-those pairs still count in ``SLIP_COUNT``.
+overlap-add step, if it has begun, stops in the clear's first cycle.
+
+While halted or clearing, each strobe still produces an output pair, which is
+zero, and the TDM port sends it. The receiver word is that zero plus the mix
+when ``CTRL.rx_mix`` is set (*Converter interface*). With the TDM port
+disabled, pairs made while halted still count in ``SLIP_COUNT``.
 
 Host memory access
 ------------------
@@ -484,11 +497,11 @@ and 99 ns of hold. ``mic_strobe`` is high for one ``adc_clk`` cycle for each new
 pair, at 24 kHz in use and up to once every ``adc_clk`` cycle in tests.
 
 For each strobe taken while running (not clearing), the history writer writes
-the pair and the output reader produces the released output pair. Channel 0 of
-that pair, plus bits 31:16 of the latest TDM slot 0 word when ``CTRL.rx_mix``
-is set (added with ``sat``), is launched as ``rcv_data`` with a one-cycle
-``rcv_strobe`` within 4 ``adc_clk`` cycles of the mic strobe. ``enable`` follows
-``CTRL.afe_enable``.
+the pair and the output reader produces the released output pair. For every
+strobe, also while halted or clearing, channel 0 of its output pair, plus bits
+31:16 of the latest TDM slot 0 word when ``CTRL.rx_mix`` is set (added with
+``sat``), is launched as ``rcv_data`` with a one-cycle ``rcv_strobe`` within 4
+``adc_clk`` cycles of the mic strobe. ``enable`` follows ``CTRL.afe_enable``.
 
 TDM port
 ========
@@ -520,10 +533,14 @@ words cross the other way by the same scheme; the ``clk`` side takes each one
 within a few cycles, so a slip there cannot occur at the specified clocks.
 
 While ``CTRL.tdm_enable`` is 0 (after its synchronizer) the port is in reset
-and ``tdm_dout`` is 0. The enable reset clears the bit counter, the shifters
-and the received word, but not the handshake toggles and held words, which
-only the chip reset clears, so a reset of the port never raises a false
-request.
+and ``tdm_dout`` is 0. The enable reset clears the bit counter, the shifters,
+the received word, the one-pair buffer and the last pair sent, but not the
+handshake toggles and held words, which only the chip reset clears, so a reset
+of the port never raises a false request. After it the port therefore sends
+zero until a new pair arrives, and a pair that the buffer held is lost without
+counting in ``SLIP_COUNT``. The ``clk`` side keeps the last received slot 0
+word through the enable reset, and ``CTRL.rx_mix`` goes on adding it to the
+receiver until a new word arrives or the chip reset clears it.
 
 SPI slave
 =========
@@ -643,7 +660,7 @@ Resets
      - clears the bit counter, command and frame decode of ``spi_slave``, keeps the held words and toggles
      - half an SCLK cycle (50 ns), and 4 ``clk`` cycles after a chip reset
    * - ``CTRL.tdm_enable`` low (TDM port reset)
-     - clears the TDM bit counter, shifters and received word, keeps the toggles and held words
+     - clears the TDM port but not its toggles and held words (*TDM port*)
      - 3 ``tdm_bclk`` cycles
 
 The SPI logic has no reset synchronizer, because SCLK does not run while

@@ -160,10 +160,8 @@ Open:
 - The final DEF lists the analog nets without their pad and converter pins,
   which are marked special, so a tool that reads the DEF alone sees them
   unconnected. The database, the netlist and the SPEF carry those pins.
-- Two outcomes stay unspecified, and the cases accept either value of each:
-  whether a converter strobe that meets a reset gives a zero receiver word or
-  none, and the sticky bits of `STATUS` after a core reset (masked in
-  `+test=midreset`).
+- One outcome stays unspecified, and the cases accept either value: whether
+  a converter strobe that meets a reset gives a zero receiver word or none.
 - The keep case rewrites 8 twiddle and 8 gain words after each reset, not
   the whole memories, to stay within the run-time advice, and keeps both
   alignments of each reset because which one exposes a mutant depends on
