@@ -139,3 +139,27 @@ Other findings
   register was still fixed at its pad (ODB-0359), because the pad-register
   script compared the name as a pattern against the pattern; fixed in
   commit 0c8e164.
+
+Route-18: a release run stopped at the ECO
+------------------------------------------
+
+Route-18 was ``make signoff`` from a clean clone of 9ff6145 at 8 threads.
+Its routed base met the target in the flow's report (setup +0.198 ns, hold
++0.035 ns, no violation; global route +0.100 / +0.102 ns), but the
+post-route ECO's round check read setup -0.117 ns at the slow corner, on
+``u_bfly.wr_valid`` through an ``inv_1`` (0.175 pF), a ``buf_8`` and an ECO
+``buf_1`` with eight loads (0.273 pF) to ``u_bank_port1.a_din[8]``. Round 2
+read -1.301 ns on a net that it had split again, so round 1 was kept, and
+the run was stopped during the seal and fill.
+
+Antenna diodes are loads. Global route's antenna repair (110 diodes) came
+after its electrical repair and took five nets over the fanout limit of 8
+(``place13771`` on the clock gates' ``SCE`` with 17 loads, 9 of them
+diodes), and the detailed router's 13 diodes a sixth. The ECO's electrical
+repair split them with ``buf_1`` cells, and its setup repair then timed
+those new nets without parasitics (EST-0027). Commit 27c31fb repairs fanout
+at global route after the antenna diodes, with setup repaired on the
+global routes, and has the ECO read the changed nets' global routes before
+its setup repair. With the first part alone, a global-route run at 4
+threads took the five nets to none at +0.100 / +0.102 ns; with the second
+alone on route-18's base, the ECO's routed result read -0.097 ns.

@@ -27,3 +27,5 @@ respin-1,development run to the post-route ECO (two rounds) without spares; sign
 respin-2,development run to the ECO's first round with spares and the hold margin of 0.1 ns,+0.30 (base; flow); +0.703 (base; slow alone); +0.448 (ECO round 1 check),0,-0.05 (base; flow; afe_enable removal at adc_clk); -0.093 (base; slow alone; window SRAM A_DIN[15]); +0.097 (round 1 check),0,router 0,not read,"ae5b8da with 0c8e164 and 252ac31: global route -0.223 before repair, +0.058 / +0.080 at the end, 3.08 m; routed wire 2.34 m; 26 slew and 7 hold violations in the routed base (flow); ECO round 1 left u_afe/clk at 1.010 ns against 1.0 ns; clock wire of the base 12.7%"
 respin-3,development run from respin-2's tree to the routed base with the SRAM hold rule of a36fe59,+0.35 (base; flow); +0.768 (base; slow alone),0,met (base; flow); +0.138 (base; slow alone); -0.002 (base; fast alone; one scan input),0,router 0,not read,"a36fe59's global-route rule: 95 SRAM inputs given a delay cell; global route +0.045 / +0.100; 23 slew and 0 hold violations in the routed base (flow); clock wire of the base 12.8%"
 route-17,"release 1.4: make signoff from a clean clone of 24322cd to the routed base and the ECO; sign-off stopped on the netlist (spare tie nets named like their tie cells); ECO, seal and fill, sign-off and project checks again in the same clone at 50b7f52; make ended with status 2 (floorplan check)",+0.30 (base; flow); +0.459 (ECO round 1 check); +0.459 (sign-off func slow),0,-0.05 (base; flow); +0.106 (sign-off fast); +0.075 (capture fast),0,0 (drc passes),638616 um2 of cells (54.0% of the core with macros),"50b7f52; base 5_2_route.odb sha1 7475509c (respin-2's); ECO one round (46 delay cells, 40 buffers, 9 diodes, 7 resized), 109 nets renamed; SIGNOFF OPEN (28 passed; parasitics open on its tool row, 4 nets); floorplan check failed (scan chains behind buffered test_mode; pads spare cluster 197 um from its unit); idle 4.7%; clock wire 12.7%; 45,143 placed cells with 382 spares and 109 ties"
+route-18,"make signoff from a clean clone of 9ff6145, stopped during the seal and fill after the ECO's round check missed setup",+0.198 (base; flow); -0.117 (ECO round 1 check); -1.301 (round 2 check),0 (base; flow); not recorded (ECO),+0.035 (base; flow),0,not run,not recorded,"9ff6145; global route +0.100 / +0.102; five nets over fanout 8 after the antenna diodes; ECO buf_1 splits timed without parasitics (EST-0027); fixed in 27c31fb"
+route-19,"make signoff in one piece from a clean clone of 27c31fb; build folder lost before the records, project checks and release bars not read",+0.265 (base; flow); +0.137 (ECO round 1 check); +0.137 (sign-off func slow),0,+0.050 (base; flow); +0.107 (sign-off fast),0,0 (drc passes),638940 um2 of cells,"27c31fb; fanout 5 to 0 at global route; ECO one round (22 delay cells, 33 buffers, 11 diodes, 5 resized); SIGNOFF OPEN (28 passed; parasitics open on its tool row, 4 nets); full-load power 103.6 mW"
