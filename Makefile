@@ -156,6 +156,7 @@ test: model-test cmul-test mutant-proofs mutant-proof-cmul-load mutant-proof-ban
   mutant-proof-access-reset-open
 	$(PYTHON) tests/analog_spef_test.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
+	$(MAKE) --no-print-directory sram-pin-check SIGNOFF_OUT=$(BUILD)/signoff/test
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -173,7 +174,7 @@ SIGNOFF_ARGS ?=
 signoff: sealed-gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan xcheck scan-shift idle-power ir-limits capture-timing analog-spef pad-protection; do \
+	for check in check-floorplan xcheck sram-pin-check scan-shift idle-power ir-limits capture-timing analog-spef pad-protection; do \
 	  $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	done; \
 	exit $$status

@@ -357,3 +357,43 @@ ran no tool.
      - minor
      - The figures are given instead of a factor.
      - specification, Analog routes
+
+Release 1.5 review
+==================
+
+Release 1.5's RTL change (the falling-edge launch registers and the SRAM pin
+registers taking local and chip resets at clock edges, ``rst_sram_n``, the
+assertions' history, the window-step marking and ``EXPONENT``) was reviewed
+against the requirements and the specification by a reviewer who had no
+part in it. The reviewer worked cases cycle by cycle through the new RTL and
+simulated two of them on copies of ``afe_if``, ``clk_rst`` and the clock and
+reset wrappers. Timing analysis, the full-chip bench and the proofs were not
+part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A core reset of exactly the new minimum of 24 ``clk`` cycles, whose
+       only falling edge of ``adc_clk`` is at its release, clears the strobe
+       toggle there while ``strobe_seen_q`` follows one edge later, so a
+       receiver strobe with a zero word follows without a microphone strobe
+       (seen with 23 and 24 cycles, not with 25 or 48, with the clock and reset
+       delays of a routed chip; zero-delay simulation hides it).
+     - medium
+     - The minimum is now 25 ``clk`` cycles. A core reset is set and cleared
+       by SPI write frames, which makes it microseconds long.
+     - specification, Resets; ``core_reset_in_strobes`` (midreset) at the
+       length that SPI frames give
+   * - A chip reset between clk edges while the history writer claims the
+       ring lets the history SRAM write at the next edge, because the ring
+       gates stay open through the chip reset, while the new text said that
+       every SRAM gate closes at once.
+     - low
+     - The text now exempts the two rings, whose access in flight is made
+       with unchanged pins and which are cleared after the reset.
+     - specification, Resets; ``make sram-pin-check``

@@ -655,7 +655,7 @@ Resets
      - 20 ns low; release is seen 2 cycles later in each domain
    * - ``CTRL.soft_reset`` (core reset)
      - resets the sequencer, datapath and ``afe_if`` pointers; keeps registers and memories; the rings are cleared when it is released
-     - one SPI write frame to set and one to clear (at least 24 ``clk`` cycles, so that it spans a falling edge of ``adc_clk``)
+     - one SPI write frame to set and one to clear (at least 25 ``clk`` cycles, so that it spans a falling edge of ``adc_clk`` and the ``clk`` edge after it)
    * - ``spi_cs_n`` high (frame reset)
      - clears the bit counter, command and frame decode of ``spi_slave``, keeps the held words and toggles
      - half an SCLK cycle (50 ns), and 4 ``clk`` cycles after a chip reset
@@ -675,9 +675,12 @@ No reset changes an SRAM's enable, write enable, address or data pins between
 clock edges. The registers that drive them take the chip reset at the next
 ``clk`` edge, from a copy of the core reset without an asynchronous reset
 (``rst_sram_n``), and the memory port's enables take it as a synchronous
-reset. The SRAM clock gates close at once, so a write whose edge comes after
-the reset is not made, and one whose edge the gate has already passed is made
-with unchanged pins. Only the word in flight can be lost.
+reset. The clock gates of the banks and of the code, window, twiddle and gain
+SRAMs close at once, so a write whose edge comes after the reset is not made,
+and one whose edge the gate has already passed is made with unchanged pins.
+Only the word in flight can be lost. The ring gates stay open through the
+chip reset, so the history and overlap-add SRAMs make the access in flight,
+with unchanged pins, and the rings are cleared afterwards.
 
 The registers that launch ``rcv_data``, ``rcv_strobe`` and ``tdm_dout`` on a
 falling edge take the core reset and the TDM port reset only at that edge, so

@@ -1,12 +1,19 @@
 CHECKS_WORK ?= $(or $(BUILD),build)/checks
 NETLIST ?= $(or $(RELEASE_RESULTS),build/flow/results/ihp-sg13g2/wola_chip/eco)/6_final.v
 
-.PHONY: xcheck scan-shift
+.PHONY: xcheck scan-shift sram-pin-check
 
 # four-state reset check, on the RTL and on a netlist
 xcheck:
 	CHECKS_WORK=$(CHECKS_WORK) scripts/xcheck.sh rtl
 	CHECKS_WORK=$(CHECKS_WORK) scripts/xcheck.sh netlist $(NETLIST)
+
+# SRAM pins only at clk edges: the bench with a monitor bound to sign-off's SRAM models, in the
+# runs with resets between edges (sign-off's own bench admits no bind)
+SRAM_PIN_MODELS ?= $(or $(SIGNOFF_OUT),build/signoff/wola_chip)/bench/models.sv
+SRAM_PIN_RUNS ?= midreset keep
+sram-pin-check:
+	CHECKS_WORK=$(CHECKS_WORK) scripts/sram_pin_check.sh $(SRAM_PIN_MODELS) $(SRAM_PIN_RUNS)
 
 # flush of the four scan chains
 scan-shift:
