@@ -64,16 +64,26 @@ module afe (
     wola_tb_pkg::launch_faults++;
   endfunction
 
-  always @(rcv_data or rcv_strobe or enable) begin
-    if (wola_tb_pkg::pin_check && $realtime != wola_tb_pkg::chip_reset_time) begin
-      input_change_time = $realtime;
-      if ($realtime != fall_time)
+  // A clock edge or the chip reset in the same time step may be seen after the change, so the
+  // change is judged 1 ps later. The chip reset may change the inputs at any time while rst_n
+  // is low, since a netlist can take it through more than one event.
+  always @(rcv_data or rcv_strobe or enable)
+    if (wola_tb_pkg::pin_check)
+      fork
+        judge_input_change($realtime);
+      join_none
+
+  task automatic judge_input_change(input realtime changed);
+    #1ps;
+    if (changed != wola_tb_pkg::chip_reset_time && !wola_tb_pkg::chip_reset_low) begin
+      input_change_time = changed;
+      if (changed != fall_time)
         launch_fault($sformatf("inputs changed %0.1f ns after a rising edge of its clock, not at a falling edge (rcv_strobe %b, rcv_data 0x%04h, enable %b)",
-                               ($realtime - wola_tb_pkg::adc_rise_time) / 1ns, rcv_strobe, rcv_data, enable));
-      else if ($realtime - wola_tb_pkg::adc_rise_time < 5ns)
+                               (changed - wola_tb_pkg::adc_rise_time) / 1ns, rcv_strobe, rcv_data, enable));
+      else if (changed - wola_tb_pkg::adc_rise_time < 5ns)
         launch_fault("inputs changed within the 5 ns hold time");
     end
-  end
+  endtask
 
   always @(posedge clk)
     if (wola_tb_pkg::pin_check && input_change_time >= 0 && $realtime - input_change_time < 40ns)

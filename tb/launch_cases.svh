@@ -8,6 +8,9 @@
   always @(negedge rst_n)
     chip_reset_time = $realtime;
 
+  always @(rst_n)
+    chip_reset_low = rst_n !== 1'b1;
+
   always @(posedge clk)
     clk_rise_time = $realtime;
 
@@ -22,11 +25,20 @@
   always @(negedge tdm_bclk)
     tdm_fall_time = $realtime;
 
-  // the soc samples tdm_dout at the rising edge, so it may change only at the falling edge
+  // The soc samples tdm_dout at the rising edge, so it may change only at the falling edge. An
+  // edge in the same time step may be seen after the change, so the change is judged 1 ps later.
   always @(tdm_dout)
-    if (pin_check && $realtime != tdm_fall_time && $realtime != chip_reset_time)
+    if (pin_check)
+      fork
+        judge_dout_change($realtime);
+      join_none
+
+  task automatic judge_dout_change(input realtime changed);
+    #1ps;
+    if (changed != tdm_fall_time && changed != chip_reset_time && !chip_reset_low)
       fail($sformatf("tdm_dout changed to %b %0.1f ns after a falling edge of tdm_bclk, with tdm_bclk %b", tdm_dout,
-                     ($realtime - tdm_fall_time) / 1ns, tdm_bclk));
+                     (changed - tdm_fall_time) / 1ns, tdm_bclk));
+  endtask
 
   // core reset with rcv_strobe held high by a strobe in every converter cycle: rcv_strobe and
   // rcv_data fall at a falling edge, and no receiver word follows without a strobe

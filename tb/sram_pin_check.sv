@@ -8,12 +8,21 @@ module sram_pin_check #(
   input logic [DATA_BITS-1:0] din
 );
 
+  // the clk edge of the same time step may be seen after the change, so it is judged 1 ps later
   always @(men or wen or addr or din)
-    if (wola_tb_pkg::pin_check && $realtime != wola_tb_pkg::clk_rise_time) begin
+    if (wola_tb_pkg::pin_check)
+      fork
+        judge_change($realtime);
+      join_none
+
+  task automatic judge_change(input realtime changed);
+    #1ps;
+    if (changed != wola_tb_pkg::clk_rise_time) begin
       wola_tb_pkg::sram_fault = $sformatf("%m: SRAM pins changed %0.2f ns after a rising edge of clk (MEN %b WEN %b ADDR 0x%0h)",
-                                          ($realtime - wola_tb_pkg::clk_rise_time) / 1ns, men, wen, addr);
+                                          (changed - wola_tb_pkg::clk_rise_time) / 1ns, men, wen, addr);
       wola_tb_pkg::sram_faults++;
     end
+  endtask
 
 endmodule
 

@@ -32,6 +32,7 @@ package wola_tb_pkg;
   // pin timing checks, armed by the bench; the chip reset may change pins at any time
   bit pin_check = 1'b0;
   realtime chip_reset_time = -1.0;
+  bit chip_reset_low = 1'b0;
   realtime clk_rise_time = -1.0;
   int unsigned launch_faults = 0;
   string launch_fault = "";
