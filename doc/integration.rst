@@ -654,11 +654,11 @@ abuts the pad, so they have no wire and no parasitics. The timing models give th
 Not signed off
 ~~~~~~~~~~~~~~
 
-The design is not signed off. Run route-17 (release 1.4, commit 50b7f52)
-ended SIGNOFF OPEN with one item open, and ``signoff run --release`` on the
-same database ended SIGNOFF FAIL on that item alone, since the release bars
-admit no open item; the results document holds route-17's figures
-(releases 1.0 to 1.3, routes 11, 13, 15 and 16, ended the same way):
+The design is not signed off. Run route-20 (release 1.5, commit b22b8b4)
+ended SIGNOFF FAIL with the item below open and the mutants check failed on
+a fault of the bench, fixed in 803a7ce without a new sign-off of the layout;
+the results document holds route-20's figures (releases 1.0 to 1.4, routes
+11, 13, 15, 16 and 17, ended SIGNOFF OPEN on the item below alone):
 
 .. list-table::
    :header-rows: 1

@@ -48,6 +48,10 @@ PASSED in each mode at each corner. No view is committed.
      - 50b7f52
      - route-17, base at 24322cd, ECO onwards at 50b7f52
      - re-spin: ``padres`` in the base, spare cells, timing closed before route, the TDM leaf
+   * - 1.5
+     - 803a7ce or later
+     - route-20, layout at 8566da2, sign-off at b22b8b4
+     - RTL repairs of resets, assertions, window steps and ``EXPONENT``; a new layout
 
 RTL freeze
 ----------
@@ -75,6 +79,10 @@ RTL freeze
      - rtl/
      - 9739561
      - eco/padres.patch applied to rtl/wola_chip.sv, since the re-spin takes release 1.3's connection into the base layout. No other change.
+   * - 1.5
+     - rtl/
+     - 8566da2
+     - Five faults mended at their cause, each with a failing bench case: falling-edge launch registers changed by a local reset between edges, assertion history across a reset of the gated datapath clock, a second WINDOW step not guarded, ``EXPONENT`` republished from before a ring clear, and SRAM pins changed by the chip reset between clock edges.
 
 rtl/ stays at 531f7c9 for release 1.3, because make rebuilds the database of
 release 1.2 from it before the ECO. Release 1.2 changes no RTL, and release
@@ -562,3 +570,42 @@ old one). Every other project check passed.
    * - parasitics row
      - 8 nets
      - 4 nets
+
+Release 1.5
+-----------
+
+Release 1.5 mends five faults of release 1.4's RTL and is a new layout of the
+same floorplan and flow. Its figures come from route-20 (runs/route-20.rst):
+``make sealed-gds`` in a clean clone of 8566da2, then ``make signoff`` in the
+same clone at b22b8b4, which changes no input of the flow. Sign-off ended
+SIGNOFF FAIL with 26 checks passed, the parasitics 'tool:' row open and the
+mutants check failed on a fault of the bench's converter check, which
+803a7ce fixes (the mutants check then passes on the RTL; sign-off was not
+run again on the layout). Every project check passed. The release bars
+ended SIGNOFF FAIL on the same two items, record 20 of 20. The hand-off
+views were written and their read-back failed in the shift and capture
+modes, on a fault of the check's tracer at the microphone capture
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (route-20)
+   * - setup, func, slow corner
+     - +0.353 ns
+   * - hold, fast corner
+     - +0.094 ns
+   * - idle power, standard cells
+     - 4.7% (1.485 of 31.361 mW)
+   * - full-load power (sign-off)
+     - 103.8 mW
+   * - clock wire beyond each net's pin box
+     - 12.6% (15,667 of 124,023 um)
+   * - placed cells
+     - 45,606 (641,826 um2, 54.1% of the core with macros)
+   * - cells added by the post-route ECO
+     - 12 delay cells, 30 buffers, 16 diodes, 11 resized
+
+Release 1.3's ECO scripts, patch and sign-off configuration are kept in
+eco/release-1.3, outside the build and CI; they run at commit 33fefa7.

@@ -13,87 +13,84 @@ cells.
 
 ![routed chip](runs/layout.png)
 
-The picture is release 1.4's routed chip from run route-17, as the flow's
-final report draws it, reduced to 800 pixels (runs/route-17.rst gives the
-command). runs/spares-route-17.png shows its spare cells by cluster.
+The picture is release 1.5's routed chip from run route-20, as the flow's
+final report draws it, reduced to 800 pixels. runs/spares-route-17.png shows
+release 1.4's spare cells by cluster; release 1.5 places them by the same
+plan.
 
-**The design is not signed off.** The targets table gives release 1.4's
-figures from run route-17 at commit 50b7f52. Its base was built by `make
-signoff` in a clean clone of 24322cd, and the ECO, the seal and fill,
-sign-off and the project checks ran again in the same clone at 50b7f52,
-after the first sign-off had stopped on a netlist that yosys could not read
-(spare tie nets named like their tie cells). No input of the base differs
-between the two commits. Sign-off ended SIGNOFF OPEN with 28 checks passed
-and the parasitics check open on its 'tool:' row alone, now on four analog
-nets, and its release bars ended SIGNOFF FAIL on that row alone (29
-passed), and the hand-off views passed their read-back check. Every project
-check passed except the floorplan check, which failed on a fault of its own
-(it did not follow test_mode's new buffer tree) and on the `pads` spare
-cluster, placed 197 um from its unit (below). The commits after 50b7f52 fix
-both and add an SRAM hold rule at global route (e3ac51f, 9bc1df4), so the
-flow at HEAD gives a different base, which no sign-off run has used yet;
-the rest are records and documents. doc/releases.rst gives each release's
-commit, the run of its figures, its changes and how to rebuild it.
+**The design is not signed off.** The targets table gives release 1.5's
+figures from run route-20 at commit b22b8b4. Its layout was built by `make
+sealed-gds` in a clean clone of 8566da2, and `make signoff` then ran in the
+same clone at b22b8b4, which changes no input of the flow. Sign-off ended
+SIGNOFF FAIL with 26 checks passed: the parasitics check stood open on its
+'tool:' row (four analog nets), and the mutants check failed before drawing
+a mutant, on a fault of the bench's new pin check (route-20 record), which
+803a7ce fixes; with that fix the mutants check passes on the RTL, but
+sign-off was not run again on the layout. Every project check passed. The
+hand-off views were written and failed their read-back check in the shift
+and capture modes, on a fault of the check (below). doc/releases.rst gives
+each release's commit, the run of its figures, its changes and how to
+rebuild it.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 cycles | route-17 sign-off, 50b7f52 |
-| bench runs on the RTL | all pass | 17 of 17 items (12 runs), 32.2 s of RTL simulation by wall clock | route-17 sign-off, 50b7f52 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | route-17 sign-off, 50b7f52 |
-| mutants | as the lock's bars | 96.7% killed, 85% of control mutants (survivors 21, 93, 106, 108 proved to change no output) | route-17 sign-off, 50b7f52 |
-| gate simulation, equivalence, RTL match, crossings, structure | pass | pass (gate simulation 24 of 24 on both netlists) | route-17 sign-off, 50b7f52 |
-| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.459 ns (func; release 1.3 +0.165 ns) | route-17 sign-off, 50b7f52 |
-| hold, every corner and mode | >= 0 | +0.106 ns (fast corner; release 1.3 +0.106 ns) | route-17 sign-off, 50b7f52 |
-| routed base before the post-route ECO (release 1.4 goal) | setup >= -0.087 ns, no hold violation, flow's report | setup +0.30 ns; hold -0.05 ns, missed (-0.093 ns at the slow corner alone); respin-3 met both with HEAD's rule, no sign-off run yet | route-17 base (flow's report), 24322cd |
-| post-route ECO (release 1.4 goal) | one round of last fixes | one round: 46 delay cells, 40 buffers, 9 diodes, 7 resized (route-16: two rounds, 111, 141, 29, 27) | route-17, 50b7f52 |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass at every corner and mode | route-17 sign-off, 50b7f52 |
-| clock-pin slew at the typical corner, port skew | 150 ps; 300 ps of the mean | pass (clock slew 71 ps) | route-17 sign-off, 50b7f52 |
-| port budgets, constraints and exceptions | as the limits | pass | route-17 sign-off, 50b7f52 |
-| parasitics of every loaded net | all | open, four analog port nets partly annotated ('tool:' row); `make analog-spef` passes all twelve analog nets | route-17 sign-off, 50b7f52 |
-| utilization | 53% | 51.9% at placement, 54.0% with macros at the end | route-17 (`make check-floorplan`; sign-off), 50b7f52 |
-| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2 | route-17 (`make check-floorplan`), 50b7f52 |
-| floorplan, pad order, scan chains, spare clusters | as the plan | failed: scan-chain items on buffered test_mode (a fault of the check, fixed in 9bc1df4), `pads` spare cluster 197 um from its unit against 100 um | route-17 (`make check-floorplan`), 50b7f52 |
-| global-route overflow, router markers, antennas | 0 | overflow 0, 0 router markers, antenna passes | route-17 sign-off, 50b7f52 |
-| routing (opens, shorts), LVS | clean | clean | route-17 sign-off, 50b7f52 |
-| DRC (KLayout, main, density and extra rules) | clean | 0 violations | route-17 sign-off, 50b7f52 |
-| static IR drop per rail | 3% | VDD 0.40%, VSS 0.35%, avss 0.56% | route-17 sign-off, 50b7f52 |
-| current per grid segment | technology LEF's DC limits | worst segment at 40.2% of its limit | route-17 (`make ir-limits`), 50b7f52 |
-| full-load power (sign-off workload, typical) | recorded | 103.7 mW, of which 65.4 mW in the pads (an artefact of open `padres` pins) and 7.6 mW in the SRAMs; spare cells' leakage 0.08 uW of 1.21 mW | route-17 sign-off and `make path-report`, 50b7f52 |
-| idle power | at most 15% of full load | 4.7% (1.484 of 31.335 mW of standard-cell power) | route-17 (`make idle-power`), 50b7f52 |
-| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 12.7%, goal not met (13.3% in release 1.3) | route-17 (flow's final report), 50b7f52 |
-| TDM leaf (release 1.4 goal) | near its box | worst TDM clock net 112 um beyond its box (release 1.3: 1,340 um); `tdm_dout`'s launch register clocked 3.74 ns after the edge in shift and capture (4.65 ns) | route-17 (clock wire report, `make path-report`), 50b7f52 |
-| scan shift, four chains | pass | pass, 895 flops each at 50 ns | route-17 (`make scan-shift`), 50b7f52 |
-| four-state reset check | no unknown control output | pass on the RTL and the routed netlist | route-17 (`make xcheck`), 50b7f52 |
-| capture-mode timing | >= 0 | setup +5.02 ns (slow), hold +0.075 ns (fast; release 1.3 +0.077 ns) | route-17 (`make capture-timing`), 50b7f52 |
-| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | 33,404 logic cells and 382 spare cells (33,786 with them), 45,143 placed cells | route-17 sign-off, 50b7f52 |
+| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 cycles | route-20 sign-off, b22b8b4 |
+| bench runs on the RTL | all pass | 17 of 17 items (12 runs), 33.1 s of RTL simulation by wall clock | route-20 sign-off, b22b8b4 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | route-20 sign-off, b22b8b4 |
+| mutants | as the lock's bars | failed in route-20 before any mutant (a bench fault); on the RTL at 803a7ce 96.7% killed, 85% of control mutants (survivors 21, 93, 106, 108 proved to change no output) | route-20 sign-off, b22b8b4; `signoff --only mutants`, 803a7ce |
+| gate simulation, equivalence, RTL match, crossings, structure | pass | pass (gate simulation 24 of 24 on both netlists) | route-20 sign-off, b22b8b4 |
+| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.353 ns (func; release 1.4 +0.459 ns) | route-20 sign-off, b22b8b4 |
+| hold, every corner and mode | >= 0 | +0.094 ns (fast corner; release 1.4 +0.106 ns) | route-20 sign-off, b22b8b4 |
+| routed base before the post-route ECO (release 1.4 goal) | setup >= -0.087 ns, no hold violation, flow's report | met: setup +0.47 ns, no setup or hold violation | route-20 base (flow's report), 8566da2 |
+| post-route ECO (release 1.4 goal) | one round of last fixes | one round: 12 delay cells, 30 buffers, 16 diodes, 11 resized | route-20, 8566da2 |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass at every corner and mode | route-20 sign-off, b22b8b4 |
+| clock-pin slew, port skew, port budgets, constraints and exceptions | as the limits | pass | route-20 sign-off, b22b8b4 |
+| parasitics of every loaded net | all | open, four analog port nets partly annotated ('tool:' row); `make analog-spef` passes all twelve analog nets | route-20 sign-off, b22b8b4 |
+| utilization | 53% | 52.0% at placement, 54.1% with macros at the end | route-20 (`make check-floorplan`; sign-off), b22b8b4 |
+| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2 | route-20 (`make check-floorplan`), b22b8b4 |
+| floorplan, pad order, scan chains, spare clusters | as the plan | pass | route-20 (`make check-floorplan`), b22b8b4 |
+| global-route overflow, router markers, antennas | 0 | overflow 0, 0 router markers, antenna passes | route-20 sign-off, b22b8b4 |
+| routing (opens, shorts), LVS | clean | clean | route-20 sign-off, b22b8b4 |
+| DRC (KLayout, main, density and extra rules) | clean | 0 violations | route-20 sign-off, b22b8b4 |
+| static IR drop per rail | 3% | VDD 0.42%, VSS 0.34%, avdd 0.46%, avss 0.56% | route-20 sign-off, b22b8b4 |
+| current per grid segment | technology LEF's DC limits | worst segment at 44.7% of its limit | route-20 (`make ir-limits`), b22b8b4 |
+| full-load power (sign-off workload, typical) | recorded | 103.8 mW | route-20 sign-off, b22b8b4 |
+| idle power | at most 15% of full load | 4.7% (1.485 of 31.361 mW of standard-cell power) | route-20 (`make idle-power`), b22b8b4 |
+| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 12.6%, goal not met | route-20 (clock wire report), 8566da2 |
+| SRAM pins only at clk edges, through chip resets | pass | pass (midreset, keep) | route-20 (`make sram-pin-check`), b22b8b4 |
+| scan shift, four chains | pass | pass at 50 ns | route-20 (`make scan-shift`), b22b8b4 |
+| four-state reset check | no unknown control output | pass on the RTL and the routed netlist | route-20 (`make xcheck`), b22b8b4 |
+| capture-mode timing | >= 0 | pass at the slow and fast corners | route-20 (`make capture-timing`), b22b8b4 |
+| hand-off views read back | pass | failed in shift and capture at the slow corner (32 microphone capture registers, a fault of the check) | route-20 (`make handoff-check`), b22b8b4 |
+| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | 33,732 logic cells and 382 spare cells (34,114 with them), 45,606 placed cells | route-20 sign-off, b22b8b4 |
 
 Figures rest on the abstract views of the SRAMs and the converter, and the
 converter's supply current (1 mA) is an estimate of its views. The flow's own
 figures use its nominal extraction and are estimates, while sign-off extracts
-its own. doc/results.rst holds route-17's whole sign-off by mode and corner,
-and runs/route-17.rst compares it with route-16.
+its own. doc/results.rst holds route-20's whole sign-off by mode and corner,
+and runs/route-20.rst compares it with route-17.
 
 ## What is closed and what is open
 
-Closed in release 1.4: the specification with the spare-cell plan and the
-placement-stage repairs, the interface specification, the pad order and the
-integration notes, the reference model and its cases, the full RTL at
-`NUM_CMUL` = 2 with the microphone inputs on the pads' `padres`, the
-self-checking bench with twelve runs, the mutant proofs and scratch runs, the
-converter's views, the constraints of the func, shift and capture modes, the
-flow from synthesis to a routed, sealed and filled GDS with 382 spare cells
-placed by unit region, cells moved off the macros after placement, the
-post-route ECO's input rules at placement and global route, a stop before
-detailed routing unless timing is nearly met, and a post-route ECO that
-needed one round; the project's checks and the hand-off views. In route-17
-every sign-off check but the parasitics 'tool:' row passed at every corner
-and mode, setup at the slow corner rose from +0.165 to +0.459 ns and fast
-hold stayed at +0.106 ns, the ECO added 46 delay cells against route-16's
-111, and the TDM leaf no longer runs across the die. CI (`.ci/run`) passed
-on a clean clone of 9bc1df4 with an empty HOME, in 26 minutes, beside
-route-17's sign-off.
+Closed in release 1.5: the RTL repairs of its release notes (resets that
+change the converter's and the TDM port's pins only at their falling edges
+and the SRAMs' pins only at clk edges, assertions whose history stops at a
+reset, every window step guarded against history writes, `EXPONENT` cleared
+with the rings), with a bench case for each that fails on release 1.4's RTL,
+the SRAM pin check, the specification's corrections, and a new layout in
+which the routed base met its target, the post-route ECO needed one round
+and every project check passed. Release 1.4's content stays: the
+specification with the spare-cell plan, the interface specification, the pad
+order and the integration notes, the reference model and its cases, the full
+RTL at `NUM_CMUL` = 2, the self-checking bench with twelve runs, the mutant
+proofs and scratch runs, the converter's views, the constraints of the func,
+shift and capture modes, the flow from synthesis to a routed, sealed and
+filled GDS with 382 spare cells, and the hand-off views. Release 1.3's ECO
+scripts and patch are kept in eco/release-1.3, outside the build and CI;
+they run at commit 33fefa7. CI (`.ci/run`) results are given in the closing
+lines of doc/releases.rst, Release 1.5.
 
 Open:
 
@@ -105,23 +102,29 @@ Open:
   'tool:' row has stood with sign-off 1.6d since route-9 and keeps the
   design at SIGNOFF OPEN, while `make analog-spef` stands in and passes all
   twelve analog nets.
-- Route-17 is not one `make signoff` in one piece from a clean checkout of
-  its commit: its ECO onwards ran again in the same clone after a fix
-  (doc/releases.rst, Release 1.4).
-- The floorplan check failed in route-17. Its scan-chain items wanted the
-  scan outputs' test_mode gate on the pad's own net, while placement now
-  buffers test_mode (fixed in 9bc1df4, and route-17's chains then pass),
-  and the `pads` spare cluster stands 197 um from the nearest pad register
-  against the plan's 100 um, because its unit's centre fell among the north
-  pad registers above the bank rows. From 9bc1df4 that cluster stands beside
-  the SPI port's pad registers (12.7 um in a placement run), which a later
-  release's layout will carry.
-- The routed base's hold part of its target is missed in release 1.4:
-  route-17's base (respin-2's) read -0.05 ns in the flow's report, -0.093 ns
-  at the slow corner alone, on the window SRAM's host write data; setup
-  (+0.30 ns) meets it. The third attempt, respin-3, with the SRAM hold rule
-  at global route that HEAD carries (e3ac51f), met both parts (+0.35 ns, no
-  hold violation), but no sign-off run has used that rule yet.
+- Route-20 is not one `make signoff` in one piece from a clean checkout of
+  one commit: the layout was built at 8566da2 and sign-off ran in the same
+  clone at b22b8b4, which changes no flow input. Its sign-off failed the
+  mutants check on a fault of the bench's new converter check (the chip
+  reset reached `enable` 2.24 ns after `rst_n` fell in the model that Yosys
+  reads); 803a7ce fixes the check and the mutants check then passes on the
+  RTL, but sign-off has not run again on the layout, and the release bars
+  failed on the same item.
+- The hand-off check failed in the shift and capture modes: the 32
+  microphone capture registers now take the core reset through a gate at
+  their D pin, and the check's tracer, which excuses data pins fed by the
+  converter (held in test mode) only through single-input cells, stops at
+  that gate. Sign-off's constrained check passed those modes. The tracer has
+  not been changed.
+- The bench does not reproduce the power-up case of `pass_order_check` (a
+  twiddle write after power-up, 120 seeds), and its SRAM cases cannot fail
+  in zero-delay simulation without the bound monitor, which runs only in
+  `make sram-pin-check` because sign-off's bench admits no bind.
+- The `midreset` run masks the sticky bits of `STATUS` after a core reset,
+  so the bench does not check that they are kept, as the interface
+  specification now states.
+- The core reset's minimum of 25 `clk` cycles is not tested at that length:
+  the bench sets and clears it by SPI frames, microseconds apart.
 - Sign-off's own mutant analysis still counts 21, 93, 106 and 108 as
   survivors, since it does not read the project's proofs that each changes
   no output (`make mutant-proof-gain-write-through`, `mutant-proof-cmul-load`
@@ -132,7 +135,7 @@ Open:
   status gate's `mem_req_q` term rest on assumptions that other proofs of the
   same target prove.
 - The clock wire goal of release 1.1 (at most 10% beyond the nets' boxes) is
-  missed at 12.7% in route-17 (13.3% before). Nets at most 50 um beyond
+  missed at 12.6% in route-20 (12.7% in route-17). In route-17, nets at most 50 um beyond
   their box, the Steiner length of leaf nets of about seven pins, hold 8.8%
   of the clock wire, and 48 longer nets 4.0%, led by the pad branch's first
   net (435 um) and a leaf of `clock_south_mac` (428 um).
@@ -186,7 +189,8 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-test, the multiplier's unit test, the saturation-bit proof, the mutant proofs of the gain write-through, the multiplier units' load, bank 2's read hit and the access gate's reset term (about five minutes), the analog-parasitics check's self-test, then `signoff run signoff/wola_chip.toml --only lock,design,bench,coverage,mutants` on rtl/ (the test command) |
+| `make test` | model self-test, the multiplier's unit test, the saturation-bit proof, the mutant proofs of the gain write-through, the multiplier units' load, bank 2's read hit and the access gate's reset term (about five minutes), the analog-parasitics check's self-test, then `signoff run signoff/wola_chip.toml --only lock,design,bench,coverage,mutants` on rtl/ and `make sram-pin-check` (the test command) |
+| `make sram-pin-check` | the bench with a monitor bound to the SRAM models, in the runs with chip resets between clk edges (`midreset`, `keep`), which fails on any SRAM pin change away from a clk rising edge; part of `make test` and `make signoff` |
 | `make mutant-proof-drain` | the proof that the sequencer's drain-exponent mutant changes no output (SymbiYosys, about ten minutes; outside `make test`) |
 | `make mutant-proof-status-mem-req` | the seven proofs that the status gate's enable without `mem_req_q` changes no output (about three and a half minutes; outside `make test`) |
 | `make scratch-runs` | the bench on copies of the repository with one edit each from tests/scratch_edits.tsv, gate enable terms and mutants, with the runs that fail (about 17 minutes at `SCRATCH_ARGS="-j 3"`) |
@@ -195,7 +199,7 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make datapath-image` | the placed datapath, each complex multiplier in its own colour |
 | `make eco`, `make sealed-gds` | the post-route ECO in rounds (variants `eco_round_1`, `eco_round_2`, the kept one copied to `eco`), then seal ring and fill |
 | `make pad-protection` | resistor, noise, pole and leakage of the analog pad's secondary stage from the kit's netlists and models (ngspice) |
-| `make signoff` | the base, the post-route ECO and the seal and fill, then `signoff run signoff/wola_chip.toml` and the project's checks (check-floorplan xcheck scan-shift idle-power ir-limits capture-timing analog-spef pad-protection); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | the base, the post-route ECO and the seal and fill, then `signoff run signoff/wola_chip.toml` and the project's checks (check-floorplan xcheck sram-pin-check scan-shift idle-power ir-limits capture-timing analog-spef pad-protection); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make handoff`, `make handoff-check HANDOFF_DIR=build/handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each mode into build/handoff, then each read back once |
 | `make results RUN=... COMMIT=...` | doc/results.rst from a whole sign-off's output |
 | `make pad-table` | doc/pads.rst from flow/pads.tsv, the one pad list that the ring and the floorplan check read |
@@ -218,3 +222,4 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | scripts/, tests/ | the project's own checks |
 | signoff/ | sign-off configuration and its shared settings, locked limits, pending items |
 | runs/ | run table and records |
+| eco/release-1.3/ | release 1.3's ECO scripts, patch and sign-off configuration, kept outside the build and CI; they run at commit 33fefa7 |
