@@ -89,8 +89,9 @@ proofs and scratch runs, the converter's views, the constraints of the func,
 shift and capture modes, the flow from synthesis to a routed, sealed and
 filled GDS with 382 spare cells, and the hand-off views. Release 1.3's ECO
 scripts and patch are kept in eco/release-1.3, outside the build and CI;
-they run at commit 33fefa7. CI (`.ci/run`) results are given in the closing
-lines of doc/releases.rst, Release 1.5.
+they run at commit 33fefa7. CI (`.ci/run`) passed on a clean clone of 803a7ce
+with an empty HOME, in 23 minutes; the commits after it change records and
+documents alone.
 
 Open:
 
