@@ -44,6 +44,27 @@ handoff-check:
 	if [ $$status = 0 ]; then echo "HANDOFF CHECK PASSED"; else echo "HANDOFF CHECK FAILED"; fi; \
 	exit $$status
 
+# The timing read-back on a copy of the views whose shift-mode constraints drop the
+# bound on rst_n. The microphone capture registers' data then has a source that is
+# neither bounded nor the held converter. The target passes only if the read-back
+# fails on those 32 registers.
+HANDOFF_BAD = $(CHECKS_WORK)/handoff_bad
+.PHONY: handoff-check-bad
+handoff-check-bad:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
+	for view in $(HANDOFF_DIR)/*; do ln -s $$(realpath $$view) $(HANDOFF_BAD)/views/; done
+	rm $(HANDOFF_BAD)/views/wola_chip_shift.sdc
+	grep -v 'set_max_delay.*-from \[get_ports rst_n\]' $(HANDOFF_DIR)/wola_chip_shift.sdc > $(HANDOFF_BAD)/views/wola_chip_shift.sdc
+	! cmp -s $(HANDOFF_DIR)/wola_chip_shift.sdc $(HANDOFF_BAD)/views/wola_chip_shift.sdc
+	HANDOFF_DIR=$(HANDOFF_BAD)/views HANDOFF_CORNER=fast HANDOFF_MODE=shift AFE_VIEWS=views/afe \
+	  sta -no_init -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(HANDOFF_BAD)/fast.shift.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|HANDOFF)' $(HANDOFF_BAD)/fast.shift.log | cut -c1-240; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL check_setup/shift/fast: .*unconstrained endpoints: 32 .*mic0_negq' $(HANDOFF_BAD)/fast.shift.log; then \
+	  echo "handoff-check-bad: the read-back failed on the 32 microphone capture registers, as it must"; \
+	else \
+	  echo "handoff-check-bad: the read-back did not fail on the microphone capture registers"; exit 1; \
+	fi
+
 # bench on scratch copies, each with one edit of tests/scratch_edits.tsv (SCRATCH_ARGS="-j 2 NAME")
 .PHONY: scratch-runs
 scratch-runs:

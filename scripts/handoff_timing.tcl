@@ -167,32 +167,58 @@ foreach {match ports} [regexp -all -inline {set_max_delay[^\n]*-from \[get_ports
 }
 set afe_cut [regexp {set_case_analysis 1 \[get_ports test_mode\]} $constraints]
 
+# registers, where a trace of sources stops
+set register_cells [dict create]
+foreach cell [all_registers -cells] {
+  dict set register_cells [get_full_name $cell] 1
+}
+
+# A pin is excused when it is analog, a bounded port or the held converter's, or when
+# every source behind it is: a bounded port, or the converter while test_mode holds it.
 proc excused { name } {
   global bounded afe_cut
   if { [analog_object $name] || $name in $bounded || ($afe_cut && [string match u_afe/* $name]) } {
     return 1
   }
-  set source [source_port $name]
-  return [expr { $source in $bounded || ($afe_cut && $source == "u_afe") }]
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } { return 0 }
+  set budget 256
+  set sources [pin_sources $pin 0 budget]
+  foreach source $sources {
+    if { !($source in $bounded || ($afe_cut && $source == "u_afe")) } { return 0 }
+  }
+  return [expr { [llength $sources] > 0 }]
 }
 
-# the port behind a pin, through buffers, inverters and its input pad
-proc source_port { name } {
-  set pin [get_pins -quiet $name]
-  for { set depth 0 } { $depth < 16 && $pin != "" } { incr depth } {
-    set net [get_nets -quiet -of_objects $pin]
-    if { $net == "" || $net == "NULL" } { return "" }
-    set ports [get_ports -quiet -of_objects $net]
-    if { [llength $ports] == 1 } { return [get_full_name $ports] }
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if { [llength $driver] != 1 } { return "" }
-    set inst [get_cells -of_objects $driver]
-    if { [regexp {^u_pad_(\w+)$} [get_full_name $inst] -> port] } { return $port }
-    if { [get_full_name $inst] == "u_afe" } { return u_afe }
-    set pin [get_pins -quiet -of_objects $inst -filter "direction == input"]
-    if { [llength $pin] != 1 } { return "" }
+# The sources behind a pin, traced back through combinational cells and input pads: a
+# port's name, u_afe for the converter, or "" for a register, a net with no single
+# driver, or a trace longer than 16 cells or 256 pins. An input whose every arc to the
+# driver is disabled by a constant (case analysis) carries no arrival and is not followed.
+proc pin_sources { pin depth budget_name } {
+  global register_cells
+  upvar 1 $budget_name budget
+  if { $depth >= 16 || [incr budget -1] < 0 } { return [list ""] }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net == "" || $net == "NULL" } { return [list ""] }
+  set ports [get_ports -quiet -of_objects $net]
+  if { [llength $ports] == 1 } { return [list [get_full_name $ports]] }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver] != 1 } { return [list ""] }
+  set inst [get_full_name [get_cells -of_objects $driver]]
+  if { [regexp {^u_pad_(\w+)$} $inst -> port] } { return [list $port] }
+  if { $inst == "u_afe" } { return [list u_afe] }
+  if { [dict exists $register_cells $inst] } { return [list ""] }
+  set sources {}
+  foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+    set live 0
+    foreach edge [get_timing_edges -from $input -to $driver] {
+      if { ![$edge is_disabled_constant] } { set live 1 }
+    }
+    if { !$live } { continue }
+    lappend sources {*}[pin_sources $input [expr { $depth + 1 }] budget]
   }
-  return ""
+  if { [llength $sources] == 0 } { return [list ""] }
+  return [lsort -unique $sources]
 }
 
 sta::redirect_string_begin

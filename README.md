@@ -201,7 +201,7 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make eco`, `make sealed-gds` | the post-route ECO in rounds (variants `eco_round_1`, `eco_round_2`, the kept one copied to `eco`), then seal ring and fill |
 | `make pad-protection` | resistor, noise, pole and leakage of the analog pad's secondary stage from the kit's netlists and models (ngspice) |
 | `make signoff` | the base, the post-route ECO and the seal and fill, then `signoff run signoff/wola_chip.toml` and the project's checks (check-floorplan xcheck sram-pin-check scan-shift idle-power ir-limits capture-timing analog-spef pad-protection); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make handoff`, `make handoff-check HANDOFF_DIR=build/handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each mode into build/handoff, then each read back once |
+| `make handoff`, `make handoff-check HANDOFF_DIR=build/handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each mode into build/handoff, then each read back once; the timing read-back excuses a pin whose every source, traced through gates whose inputs case analysis does not disable, is a bounded port or the converter held in test mode |
 | `make results RUN=... COMMIT=...` | doc/results.rst from a whole sign-off's output |
 | `make pad-table` | doc/pads.rst from flow/pads.tsv, the one pad list that the ring and the floorplan check read |
 | `make ci-place check-floorplan early` | the flow's constraint and supply checks, the floorplan, pad-order and scan check, and `signoff --early` |
@@ -209,6 +209,7 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bank-row-image` | the placed lower bank row with the channel above it |
 | `make spare-image` | the placed spare cells, each cluster in a colour of its own |
 | `make check-floorplan-bad` | the floorplan check on a copy of the placed database without the TDM spare cluster, which must fail |
+| `make handoff-check-bad HANDOFF_DIR=build/handoff` | the timing read-back at the fast corner in shift mode on a copy of the views whose constraints drop the bound on `rst_n`, which must fail on the 32 microphone capture registers |
 | `make path-report` | clock arrival at `tdm_dout`'s launch register, the hold paths into the history SRAM and the spares' leakage, each mode at each corner, for the run records |
 
 | folder | contents |
