@@ -654,11 +654,10 @@ abuts the pad, so they have no wire and no parasitics. The timing models give th
 Not signed off
 ~~~~~~~~~~~~~~
 
-The design is not signed off. Run route-20 (release 1.5, commit b22b8b4)
-ended SIGNOFF FAIL with the item below open and the mutants check failed on
-a fault of the bench, fixed in 803a7ce without a new sign-off of the layout;
-the results document holds route-20's figures (releases 1.0 to 1.4, routes
-11, 13, 15, 16 and 17, ended SIGNOFF OPEN on the item below alone):
+The design is not signed off. Run route-21 (release 1.5, commit 0d7d1d4)
+ended SIGNOFF OPEN with the item below open alone, and the results document
+holds its figures (releases 1.0 to 1.4, routes 11, 13, 15, 16 and 17, ended
+the same way):
 
 .. list-table::
    :header-rows: 1

@@ -49,8 +49,8 @@ PASSED in each mode at each corner. No view is committed.
      - route-17, base at 24322cd, ECO onwards at 50b7f52
      - re-spin: ``padres`` in the base, spare cells, timing closed before route, the TDM leaf
    * - 1.5
-     - 803a7ce or later
-     - route-20, layout at 8566da2, sign-off at b22b8b4
+     - 0d7d1d4 or later
+     - route-21 at 0d7d1d4
      - RTL repairs of resets, assertions, window steps and ``EXPONENT``; a new layout
 
 RTL freeze
@@ -575,23 +575,22 @@ Release 1.5
 -----------
 
 Release 1.5 mends five faults of release 1.4's RTL and is a new layout of the
-same floorplan and flow. Its figures come from route-20 (runs/route-20.rst):
-``make sealed-gds`` in a clean clone of 8566da2, then ``make signoff`` in the
-same clone at b22b8b4, which changes no input of the flow. Sign-off ended
-SIGNOFF FAIL with 26 checks passed, the parasitics 'tool:' row open and the
-mutants check failed on a fault of the bench's converter check, which
-803a7ce fixes (the mutants check then passes on the RTL; sign-off was not
-run again on the layout). Every project check passed. The release bars
-ended SIGNOFF FAIL on the same two items, record 20 of 20. The hand-off
-views were written and their read-back failed in the shift and capture
-modes, on a fault of the check's tracer at the microphone capture
-registers.
+same floorplan and flow. Its figures come from route-21 (runs/route-21.rst):
+``make signoff`` in one piece in a clean clone of 0d7d1d4. Sign-off ended
+SIGNOFF OPEN with 27 checks passed and the parasitics 'tool:' row open alone.
+Every project check passed. The release bars ended SIGNOFF FAIL on that row
+alone, record 20 of 20. The hand-off views were written and read back with
+HANDOFF CHECK PASSED in each mode at each corner. The layout was first built
+by route-20 at 8566da2 (runs/route-20.rst), whose sign-off failed on a fault
+of the bench (fixed in 803a7ce) and whose hand-off read-back failed on a
+fault of the check's tracer (fixed in 0d7d1d4); route-21 rebuilt the same
+layout byte for byte, since no flow input changed.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.5 (route-20)
+     - release 1.5 (route-21)
    * - setup, func, slow corner
      - +0.353 ns
    * - hold, fast corner

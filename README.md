@@ -13,64 +13,60 @@ cells.
 
 ![routed chip](runs/layout.png)
 
-The picture is release 1.5's routed chip from run route-20, as the flow's
-final report draws it, reduced to 800 pixels. runs/spares-route-17.png shows
-release 1.4's spare cells by cluster; release 1.5 places them by the same
-plan.
+The picture is release 1.5's routed chip from run route-21, as the flow's
+final report draws it, reduced to 800 pixels. runs/spares-route-21.png shows
+the same run's placed spare cells by cluster.
 
 **The design is not signed off.** The targets table gives release 1.5's
-figures from run route-20 at commit b22b8b4. Its layout was built by `make
-sealed-gds` in a clean clone of 8566da2, and `make signoff` then ran in the
-same clone at b22b8b4, which changes no input of the flow. Sign-off ended
-SIGNOFF FAIL with 26 checks passed: the parasitics check stood open on its
-'tool:' row (four analog nets), and the mutants check failed before drawing
-a mutant, on a fault of the bench's new pin check (route-20 record), which
-803a7ce fixes; with that fix the mutants check passes on the RTL, but
-sign-off was not run again on the layout. Every project check passed. The
-hand-off views were written and failed their read-back check in the shift
-and capture modes, on a fault of the check (below). doc/releases.rst gives
-each release's commit, the run of its figures, its changes and how to
-rebuild it.
+figures from run route-21 at commit 0d7d1d4: one `make signoff` in one piece
+from a clean clone of that commit, with an empty build folder and a HOME of
+its own. Sign-off ended SIGNOFF OPEN with 27 checks passed and the
+parasitics check open on its 'tool:' row alone (four analog nets, below).
+Every project check passed, and the hand-off views were written and read
+back with HANDOFF CHECK PASSED. Sign-off's release bars ended SIGNOFF FAIL
+on the same row, since they admit no open row. doc/releases.rst gives each
+release's commit, the run of its figures, its changes and how to rebuild it.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 cycles | route-20 sign-off, b22b8b4 |
-| bench runs on the RTL | all pass | 17 of 17 items (12 runs), 33.1 s of RTL simulation by wall clock | route-20 sign-off, b22b8b4 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | route-20 sign-off, b22b8b4 |
-| mutants | as the lock's bars | failed in route-20 before any mutant (a bench fault); on the RTL at 803a7ce 96.7% killed, 85% of control mutants (survivors 21, 93, 106, 108 proved to change no output) | route-20 sign-off, b22b8b4; `signoff --only mutants`, 803a7ce |
-| gate simulation, equivalence, RTL match, crossings, structure | pass | pass (gate simulation 24 of 24 on both netlists) | route-20 sign-off, b22b8b4 |
-| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.353 ns (func; release 1.4 +0.459 ns) | route-20 sign-off, b22b8b4 |
-| hold, every corner and mode | >= 0 | +0.094 ns (fast corner; release 1.4 +0.106 ns) | route-20 sign-off, b22b8b4 |
-| routed base before the post-route ECO (release 1.4 goal) | setup >= -0.087 ns, no hold violation, flow's report | met: setup +0.47 ns, no setup or hold violation | route-20 base (flow's report), 8566da2 |
-| post-route ECO (release 1.4 goal) | one round of last fixes | one round: 12 delay cells, 30 buffers, 16 diodes, 11 resized | route-20, 8566da2 |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass at every corner and mode | route-20 sign-off, b22b8b4 |
-| clock-pin slew, port skew, port budgets, constraints and exceptions | as the limits | pass | route-20 sign-off, b22b8b4 |
-| parasitics of every loaded net | all | open, four analog port nets partly annotated ('tool:' row); `make analog-spef` passes all twelve analog nets | route-20 sign-off, b22b8b4 |
-| utilization | 53% | 52.0% at placement, 54.1% with macros at the end | route-20 (`make check-floorplan`; sign-off), b22b8b4 |
-| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2 | route-20 (`make check-floorplan`), b22b8b4 |
-| floorplan, pad order, scan chains, spare clusters | as the plan | pass | route-20 (`make check-floorplan`), b22b8b4 |
-| global-route overflow, router markers, antennas | 0 | overflow 0, 0 router markers, antenna passes | route-20 sign-off, b22b8b4 |
-| routing (opens, shorts), LVS | clean | clean | route-20 sign-off, b22b8b4 |
-| DRC (KLayout, main, density and extra rules) | clean | 0 violations | route-20 sign-off, b22b8b4 |
-| static IR drop per rail | 3% | VDD 0.42%, VSS 0.34%, avdd 0.46%, avss 0.56% | route-20 sign-off, b22b8b4 |
-| current per grid segment | technology LEF's DC limits | worst segment at 44.7% of its limit | route-20 (`make ir-limits`), b22b8b4 |
-| full-load power (sign-off workload, typical) | recorded | 103.8 mW | route-20 sign-off, b22b8b4 |
-| idle power | at most 15% of full load | 4.7% (1.485 of 31.361 mW of standard-cell power) | route-20 (`make idle-power`), b22b8b4 |
-| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 12.6%, goal not met | route-20 (clock wire report), 8566da2 |
-| SRAM pins only at clk edges, through chip resets | pass | pass (midreset, keep) | route-20 (`make sram-pin-check`), b22b8b4 |
-| scan shift, four chains | pass | pass at 50 ns | route-20 (`make scan-shift`), b22b8b4 |
-| four-state reset check | no unknown control output | pass on the RTL and the routed netlist | route-20 (`make xcheck`), b22b8b4 |
-| capture-mode timing | >= 0 | pass at the slow and fast corners | route-20 (`make capture-timing`), b22b8b4 |
-| hand-off views read back | pass | failed in shift and capture at the slow corner (32 microphone capture registers, a fault of the check) | route-20 (`make handoff-check`), b22b8b4 |
-| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | 33,732 logic cells and 382 spare cells (34,114 with them), 45,606 placed cells | route-20 sign-off, b22b8b4 |
+| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 cycles | route-21 sign-off, 0d7d1d4 |
+| bench runs on the RTL | all pass | 17 of 17 items (12 runs), 37.2 s of RTL simulation by wall clock | route-21 sign-off, 0d7d1d4 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | route-21 sign-off, 0d7d1d4 |
+| mutants | as the lock's bars | 96.7% killed, 85% of control mutants (survivors 21, 93, 106, 108 proved to change no output) | route-21 sign-off, 0d7d1d4 |
+| gate simulation, equivalence, RTL match, crossings, structure | pass | pass (gate simulation 24 of 24 on both netlists) | route-21 sign-off, 0d7d1d4 |
+| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.353 ns (func; release 1.4 +0.459 ns) | route-21 sign-off, 0d7d1d4 |
+| hold, every corner and mode | >= 0 | +0.094 ns (fast corner; release 1.4 +0.106 ns) | route-21 sign-off, 0d7d1d4 |
+| routed base before the post-route ECO (release 1.4 goal) | setup >= -0.087 ns, no hold violation, flow's report | met: setup +0.47 ns, no setup or hold violation | route-21 base (flow's report), 0d7d1d4 |
+| post-route ECO (release 1.4 goal) | one round of last fixes | one round: 12 delay cells, 30 buffers, 16 diodes, 11 resized | route-21, 0d7d1d4 |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass at every corner and mode | route-21 sign-off, 0d7d1d4 |
+| clock-pin slew, port skew, port budgets, constraints and exceptions | as the limits | pass | route-21 sign-off, 0d7d1d4 |
+| parasitics of every loaded net | all | open, four analog port nets partly annotated ('tool:' row); `make analog-spef` passes all twelve analog nets | route-21 sign-off, 0d7d1d4 |
+| utilization | 53% | 52.0% at placement, 54.1% with macros at the end | route-21 (`make check-floorplan`; sign-off), 0d7d1d4 |
+| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2 | route-21 (`make check-floorplan`), 0d7d1d4 |
+| floorplan, pad order, scan chains, spare clusters | as the plan | pass | route-21 (`make check-floorplan`), 0d7d1d4 |
+| global-route overflow, router markers, antennas | 0 | overflow 0, 0 router markers, antenna passes | route-21 sign-off, 0d7d1d4 |
+| routing (opens, shorts), LVS | clean | clean | route-21 sign-off, 0d7d1d4 |
+| DRC (KLayout, main, density and extra rules) | clean | 0 violations | route-21 sign-off, 0d7d1d4 |
+| static IR drop per rail | 3% | VDD 0.42%, VSS 0.34%, avdd 0.46%, avss 0.56% | route-21 sign-off, 0d7d1d4 |
+| current per grid segment | technology LEF's DC limits | worst segment at 44.7% of its limit | route-21 (`make ir-limits`), 0d7d1d4 |
+| full-load power (sign-off workload, typical) | recorded | 103.8 mW | route-21 sign-off, 0d7d1d4 |
+| idle power | at most 15% of full load | 4.7% (1.485 of 31.361 mW of standard-cell power) | route-21 (`make idle-power`), 0d7d1d4 |
+| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 12.6%, goal not met | route-21 (clock wire report), 0d7d1d4 |
+| SRAM pins only at clk edges, through chip resets | pass | pass (midreset, keep) | route-21 (`make sram-pin-check`), 0d7d1d4 |
+| scan shift, four chains | pass | pass at 50 ns | route-21 (`make scan-shift`), 0d7d1d4 |
+| four-state reset check | no unknown control output | pass on the RTL and the routed netlist | route-21 (`make xcheck`), 0d7d1d4 |
+| capture-mode timing | >= 0 | pass at the slow and fast corners | route-21 (`make capture-timing`), 0d7d1d4 |
+| hand-off views read back | pass | pass in func, shift and capture at the slow, typical and fast corners; `make handoff-check-bad` fails as it must | route-21 (`make handoff-check`), 0d7d1d4 |
+| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | 33,732 logic cells and 382 spare cells (34,114 with them), 45,606 placed cells | route-21 sign-off, 0d7d1d4 |
 
 Figures rest on the abstract views of the SRAMs and the converter, and the
 converter's supply current (1 mA) is an estimate of its views. The flow's own
 figures use its nominal extraction and are estimates, while sign-off extracts
-its own. doc/results.rst holds route-20's whole sign-off by mode and corner,
-and runs/route-20.rst compares it with route-17.
+its own. doc/results.rst holds route-21's whole sign-off by mode and corner,
+and runs/route-21.rst compares it with route-20, whose layout it repeats
+byte for byte (runs/route-20.rst compares that layout with route-17).
 
 ## What is closed and what is open
 
@@ -80,8 +76,10 @@ and the SRAMs' pins only at clk edges, assertions whose history stops at a
 reset, every window step guarded against history writes, `EXPONENT` cleared
 with the rings), with a bench case for each that fails on release 1.4's RTL,
 the SRAM pin check, the specification's corrections, and a new layout in
-which the routed base met its target, the post-route ECO needed one round
-and every project check passed. Release 1.4's content stays: the
+which the routed base met its target, the post-route ECO needed one round,
+every project check passed and sign-off stands at SIGNOFF OPEN on the
+parasitics 'tool:' row alone; the hand-off read-back now traces a pin's
+sources through gates, and passes in every mode and corner. Release 1.4's content stays: the
 specification with the spare-cell plan, the interface specification, the pad
 order and the integration notes, the reference model and its cases, the full
 RTL at `NUM_CMUL` = 2, the self-checking bench with twelve runs, the mutant
@@ -89,8 +87,8 @@ proofs and scratch runs, the converter's views, the constraints of the func,
 shift and capture modes, the flow from synthesis to a routed, sealed and
 filled GDS with 382 spare cells, and the hand-off views. Release 1.3's ECO
 scripts and patch are kept in eco/release-1.3, outside the build and CI;
-they run at commit 33fefa7. CI (`.ci/run`) passed on a clean clone of 803a7ce
-with an empty HOME, in 23 minutes; the commits after it change records and
+they run at commit 33fefa7. CI (`.ci/run`) passed on a clean clone of 0d7d1d4
+with an empty HOME, in 19 minutes; the commits after it change records and
 documents alone.
 
 Open:
@@ -103,20 +101,6 @@ Open:
   'tool:' row has stood with sign-off 1.6d since route-9 and keeps the
   design at SIGNOFF OPEN, while `make analog-spef` stands in and passes all
   twelve analog nets.
-- Route-20 is not one `make signoff` in one piece from a clean checkout of
-  one commit: the layout was built at 8566da2 and sign-off ran in the same
-  clone at b22b8b4, which changes no flow input. Its sign-off failed the
-  mutants check on a fault of the bench's new converter check (the chip
-  reset reached `enable` 2.24 ns after `rst_n` fell in the model that Yosys
-  reads); 803a7ce fixes the check and the mutants check then passes on the
-  RTL, but sign-off has not run again on the layout, and the release bars
-  failed on the same item.
-- The hand-off check failed in the shift and capture modes: the 32
-  microphone capture registers now take the core reset through a gate at
-  their D pin, and the check's tracer, which excuses data pins fed by the
-  converter (held in test mode) only through single-input cells, stops at
-  that gate. Sign-off's constrained check passed those modes. The tracer has
-  not been changed.
 - The bench does not reproduce the power-up case of `pass_order_check` (a
   twiddle write after power-up, 120 seeds), and its SRAM cases cannot fail
   in zero-delay simulation without the bound monitor, which runs only in
@@ -136,12 +120,12 @@ Open:
   status gate's `mem_req_q` term rest on assumptions that other proofs of the
   same target prove.
 - The clock wire goal of release 1.1 (at most 10% beyond the nets' boxes) is
-  missed at 12.6% in route-20 (12.7% in route-17). In route-17, nets at most 50 um beyond
+  missed at 12.6% in route-21 and route-20 (12.7% in route-17). In route-17, nets at most 50 um beyond
   their box, the Steiner length of leaf nets of about seven pins, hold 8.8%
   of the clock wire, and 48 longer nets 4.0%, led by the pad branch's first
   net (435 um) and a leaf of `clock_south_mac` (428 um).
 - The bench's RTL simulation figure is a wall-clock time, near the 40 s that
-  sign-off advises (32.2 s in route-17, 37.0 s in route-16), and the
+  sign-off advises (37.2 s in route-21, 33.1 s in route-20, 32.2 s in route-17), and the
   twelve runs are sign-off's limit, so a later case must join an existing
   run.
 - The routed base still has slew misses on nets that cross the lower bank
