@@ -421,7 +421,7 @@ Macrocode
 A function ignores the fields that it does not use (pass and inverse outside
 PASS, src outside GAIN and OLA, dst in OLA). A no-operation word takes one
 fetch and does nothing. A program that runs off the end of the macrocode
-memory wraps to address 0.
+memory wraps to address 0. A program has no WINDOW step after its OLA step.
 
 Hop timing
 ----------
