@@ -77,7 +77,23 @@ Other figures
 Clock wire beyond the pin boxes: 15,667 of 124,023 um (12.6%), led by a
 leaf of ``clock_south_mac`` (573 um beyond) and the pad branch's first net
 (426 um). ``make spare-image`` drew runs/spares-route-21.png from this run's
-placed database. Not run for this record: ``make path-report``.
+placed database.
+
+``make path-report`` ran afterwards in the same clone, on this run's ECO
+netlist and sign-off's parasitics (one corner a session, without sign-off's
+5% derate, so its slacks differ from sign-off's)::
+
+   tdm_dout launch register CLK:  func slow 327.775 ns (edge 325.52), shift/capture slow 28.837 ns (edge 25.0)
+   hold into the history SRAM:    slow +0.659 ns, typical +0.419 ns, fast +0.295 ns
+   spare cells: 491, leakage 0.082 uW of 1210.6 uW in all cells at the typical corner (0.285 uW slow)
+
+The 491 spare cells are the 382 spares and their 109 tie cells. The worst
+hold path into the history SRAM runs from ``afe_if``'s ``hist_wdata[20]``
+through two ``dlygate4sd3_1`` to ``A_DIN[20]`` (route-17: +0.245, +0.151 and
++0.104 ns). The ECO netlist leaves out the 132 antenna diodes that the
+parasitics name, so each log carries 759 warnings (132 diode pins and 627
+diode net entries not found) and these figures lack the diodes' pin
+capacitance.
 
 .. list-table::
    :header-rows: 1
