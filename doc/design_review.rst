@@ -124,7 +124,7 @@ Second review
      - serious
      - The request toggle and held words are reset by the chip reset only;
        ``spi_cs_n`` resets only the bit counter and frame decode. The TDM toggles
-       are kept through the TDM enable reset likewise.
+       and the held received word are kept through the TDM enable reset likewise.
      - ``test=resets`` (``spi_cs_n`` raised right after a write word, exactly one
        write)
    * - A chip reset that ends during an SPI frame starts decoding in mid-frame.

@@ -529,14 +529,18 @@ frame sends; otherwise the last pair is sent again. Taking the word at once,
 rather than at the frame start, matters because with both rates at 24 kHz a
 pair that arrives within the synchronizer delay before a frame start would
 otherwise block the next one and every second pair would be discarded. Received slot 0
-words cross the other way by the same scheme; the ``clk`` side takes each one
-within a few cycles, so a slip there cannot occur at the specified clocks.
+words cross the other way by the same scheme: at the bit clock that completes slot 0
+and raises the request, the TDM side copies bits 31:16 of the slot into its held
+received word, which nothing else changes until the next request. The ``clk``
+side takes each one within a few cycles, so a slip there cannot occur at the
+specified clocks.
 
 While ``CTRL.tdm_enable`` is 0 (after its synchronizer) the port is in reset
 and ``tdm_dout`` is 0. The enable reset clears the bit counter, the shifters,
-the received word, the one-pair buffer and the last pair sent, but not the
-handshake toggles and held words, which only the chip reset clears, so a reset
-of the port never raises a false request. After it the port therefore sends
+the one-pair buffer and the last pair sent, but not the handshake toggles and
+held words, which only the chip reset clears, so a reset of the port never
+raises a false request and never changes the word behind one, even at the bit
+clock that raises it. After it the port therefore sends
 zero until a new pair arrives, and a pair that the buffer held is lost without
 counting in ``SLIP_COUNT``. The ``clk`` side keeps the last received slot 0
 word through the enable reset, and ``CTRL.rx_mix`` goes on adding it to the

@@ -29,7 +29,7 @@ module afe_if (
   output logic [31:0] tx_word,
   output logic        tx_req_tgl,
   input  logic        tx_ack_tgl,
-  input  logic [31:0] rx_word,
+  input  logic [15:0] rx_word,
   input  logic        rx_req_tgl,
   output logic        rx_ack_tgl
 );
@@ -278,7 +278,7 @@ module afe_if (
         tx_req_q <= !tx_req_q;
       end
       if (rx_req_sync != rx_ack_q) begin
-        rx_mix_q <= rx_word[31:16];
+        rx_mix_q <= rx_word;
         rx_ack_q <= rx_req_sync;
       end
     end

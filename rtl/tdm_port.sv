@@ -8,7 +8,7 @@ module tdm_port (
   input  logic [31:0] tx_word,
   input  logic        tx_req_tgl,
   output logic        tx_ack_tgl,
-  output logic [31:0] rx_word,
+  output logic [15:0] rx_word,
   output logic        rx_req_tgl,
   input  logic        rx_ack_tgl
 );
@@ -22,6 +22,7 @@ module tdm_port (
   logic [31:0] rx_shift_q;
   logic        tx_ack_q;
   logic        rx_req_q;
+  logic [15:0] rx_held_q;
   logic        dout_negq;
   logic        tx_req_sync;
   logic        rx_ack_sync;
@@ -82,17 +83,22 @@ module tdm_port (
     end
   end
 
-  // mailbox toggles, kept through the port reset
+  // mailbox toggles and the held received word, kept through the port reset: the word
+  // behind a request is a copy of the slot taken at the edge that raises the request, so a
+  // port reset at that edge, or a frame sync that restarts the shifter while the request
+  // waits, cannot change it
   always_ff @(posedge tdm_clk or negedge rst_tdm_n) begin
     if (!rst_tdm_n) begin
       tx_ack_q <= 1'b0;
       rx_req_q <= 1'b0;
+      rx_held_q <= 16'd0;
     end else begin
       if (tx_take) begin
         tx_ack_q <= tx_req_sync;
       end
       if (rx_done) begin
         rx_req_q <= !rx_req_q;
+        rx_held_q <= rx_shift_q[30:15];
       end
     end
   end
@@ -110,7 +116,7 @@ module tdm_port (
 
   assign tdm_dout = dout_negq;
   assign tx_ack_tgl = tx_ack_q;
-  assign rx_word = rx_shift_q;
+  assign rx_word = rx_held_q;
   assign rx_req_tgl = rx_req_q;
 
 endmodule

@@ -91,7 +91,7 @@ module wola_core #(
   logic [31:0] tx_word;
   logic        tx_req_tgl;
   logic        tx_ack_tgl;
-  logic [31:0] rx_word;
+  logic [15:0] rx_word;
   logic        rx_req_tgl;
   logic        rx_ack_tgl;
   logic        prog_sync;
