@@ -1382,6 +1382,7 @@ module wola_tb;
     slip_check("tdm end");
     if (tdm_new_frames < 20)
       fail($sformatf("tdm: only %0d frames carried new pairs", tdm_new_frames));
+    tdm_reset_at_slot_end("tdm port reset at the end of slot 0");
     strobe_period = 8;
     wait_frames(2);
     tdm_clear_on_one("tdm enable cleared while a 1 goes out");
@@ -1517,6 +1518,84 @@ module wola_tb;
     wait_frames(3);
     if (tdm_new_frames - news < 2)
       fail($sformatf("%s: %0d new pairs in the 3 frames after the tdm enable", what, tdm_new_frames - news));
+  endtask
+
+  // tdm port reset at the bit clock that completes slot 0 and raises the request for its word
+  task automatic tdm_reset_at_slot_end(input string what);
+    logic [15:0] words [3] = '{16'h0A00, 16'hF300, 16'h0480};
+    logic [31:0] din_before = din_slot0;
+    logic [15:0] channel0;
+    logic [15:0] with_held;
+    logic [15:0] with_new;
+    realtime sclk_edge;
+    realtime enable_first;
+    realtime enable_last;
+    realtime before_edge;
+    realtime slot_edge;
+    int first;
+    int last;
+    int errors = 0;
+
+    strobe_period = 6;
+    ctrl_write(CTRL_STREAM | CTRL_RX_MIX);
+
+    // a new slot 0 word in each frame
+    for (int k = 0; k < 2; k++) begin
+      wait (soc_pos == 39);
+      wait (soc_pos == 40);
+      set_din_slot0({words[k], 16'h5A5A});
+    end
+    first = int'(rcv_count);
+
+    // The write ends at bit 30 of the frame that carries words[1], so CTRL.tdm_enable falls in the
+    // bit clock before the edge that samples bit 31. The enable synchronizer then takes the port
+    // into reset at that edge, after the edge has completed the slot and raised its request.
+    tdm_check_on = 1'b0;
+    midreset_ctrl_on(CTRL_RUN | CTRL_AFE_ENABLE | CTRL_RX_MIX, 1, 30, sclk_edge);
+    @(posedge tdm_bclk);
+    before_edge = $realtime;
+    @(posedge tdm_bclk);
+    slot_edge = $realtime;
+    tdm_zero_check = 1'b1;
+
+    // the register takes the write at the fourth clk edge after the SCLK edge, or at the fifth
+    enable_first = sclk_edge + 3.0 * period_ns * 1ns;
+    enable_last = sclk_edge + 5.0 * period_ns * 1ns;
+    if (soc_pos != 31 || enable_first < before_edge - (slot_edge - before_edge) + 1ns || enable_last > before_edge - 1ns)
+      fail($sformatf("%s: CTRL.tdm_enable falls between %0.1f and %0.1f ns, not wholly inside the bit clock that ends at %0.1f ns, so the port reset misses the edge that samples bit 31 (the edge at %0.1f ns samples bit %0d)",
+                     what, enable_first / 1ns, enable_last / 1ns, before_edge / 1ns, slot_edge / 1ns, soc_pos));
+
+    // the disabled port must take nothing from the next frame
+    wait (soc_pos == 40);
+    set_din_slot0({words[2], 16'h5A5A});
+    wait (soc_pos == 39);
+    wait (soc_pos == 40);
+    last = int'(rcv_count) - 1;
+
+    ctrl_write(CTRL_STREAM);
+    tdm_zero_check = 1'b0;
+    set_din_slot0(din_before);
+    tdm_fsync_soon(3);
+    tdm_resync(1);
+
+    // channel 0 plus the word held before the reset or the one completed at its edge, never alone
+    for (int i = first; i <= last; i++) begin
+      channel0 = case_out[i][15:0];
+      with_held = sat16(int'($signed(channel0)) + int'($signed(words[0])));
+      with_new = sat16(int'($signed(channel0)) + int'($signed(words[1])));
+      if (rcv_words[i] != with_held && rcv_words[i] != with_new) begin
+        errors++;
+        if (errors <= 6)
+          fail($sformatf("%s: receiver word %0d at %0.1f ns is 0x%04h, expected 0x%04h or 0x%04h%s", what, i,
+                         rcv_time[i] / 1ns, rcv_words[i], with_held, with_new,
+                         rcv_words[i] == channel0 ? ", channel 0 alone as if a slot 0 word of 0 was received" : ""));
+      end
+    end
+    if (errors > 6)
+      fail($sformatf("%s: %0d of %0d receiver words differ", what, errors, last - first + 1));
+    if (last < first || rcv_time[last] < slot_edge || rcv_words[last] != with_new)
+      fail($sformatf("%s: the last receiver word with the port disabled does not carry the slot 0 word 0x%04h completed at %0.1f ns",
+                     what, words[1], slot_edge / 1ns));
   endtask
 
   // the first spi frame after a chip reset: spi_cs_n falls 4 clk cycles after the release
