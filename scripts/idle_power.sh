@@ -164,6 +164,10 @@ for window in "full $full_start $full_end" "idle $idle_start $idle_end"; do
   if [ $status -ne 0 ] || grep -q '^BENCH FAIL' "$work/$1_dump.log" || [ ! -s "$work/$1.vcd" ]; then
     fail "no activity dump for the $1 window ($work/$1_dump.log)"
   fi
+
+  # The bench's real variables are dropped from the dump. The timer's dump reader stops with
+  # "Error: stoll" on a real value that has no decimal point, and they drive no cell pin.
+  sed -i -e '/^[[:space:]]*\$var real /d' -e '/^r/d' "$work/$1.vcd"
 done
 
 # power at the typical corner
