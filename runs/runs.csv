@@ -31,3 +31,5 @@ route-18,"make signoff from a clean clone of 9ff6145, stopped during the seal an
 route-19,"make signoff in one piece from a clean clone of 27c31fb; build folder lost before the records, project checks and release bars not read",+0.265 (base; flow); +0.137 (ECO round 1 check); +0.137 (sign-off func slow),0,+0.050 (base; flow); +0.107 (sign-off fast),0,0 (drc passes),638940 um2 of cells,"27c31fb; fanout 5 to 0 at global route; ECO one round (22 delay cells, 33 buffers, 11 diodes, 5 resized); SIGNOFF OPEN (28 passed; parasitics open on its tool row, 4 nets); full-load power 103.6 mW"
 route-20,"release 1.5: make sealed-gds from a clean clone of 8566da2, then make signoff in the same clone at b22b8b4 (no flow input changed); sign-off FAIL on the bench's mutants run (fixed in 803a7ce) and the parasitics tool row",+0.47 (base; flow); +0.353 (ECO round 1 check); +0.353 (sign-off func slow),0,+0.085 (ECO check fast); +0.094 (sign-off fast),0,0 (drc passes),641826 um2 of cells,"b22b8b4; global route +0.116 / +0.091, fanout 5 to 1; ECO one round (12 delay cells, 30 buffers, 16 diodes, 11 resized); every project check passed; hand-off check failed in shift and capture (microphone capture registers behind a gate); full-load power 103.8 mW; idle 4.7%; clock wire 12.6%"
 route-21,"release 1.5: make signoff in one piece from a clean clone of 0d7d1d4 (layout identical to route-20, same MD5 of the ECO netlist and base database); SIGNOFF OPEN on the parasitics tool row alone",+0.47 (base; flow); +0.353 (ECO round 1 check); +0.353 (sign-off func slow),0,+0.085 (ECO check fast); +0.094 (sign-off fast),0,0 (drc passes),641826 um2 of cells,"0d7d1d4; ECO one round (12 delay cells, 30 buffers, 16 diodes, 11 resized); SIGNOFF OPEN (27 passed); mutants 96.7% / 85%; every project check passed; hand-off check passed, handoff-check-bad fails as it must; release bars FAIL on the parasitics row alone; full-load power 103.8 mW; idle 4.7%; clock wire 12.6%"
+route-22,"make signoff in one piece from a clean clone of 6ba73d3 (RTL repair, without the bench case), to judge the layout; SIGNOFF OPEN on the parasitics tool row alone; idle-power check stopped (fixed in 14c4f65)",-1.12 (base; flow); +0.082 (ECO round 1 check); +0.082 (sign-off func slow),-1.49 (base; flow); 0 (ECO),+0.101 (ECO check fast); +0.098 (sign-off fast),0,0 (drc passes),639563 um2 of cells,"6ba73d3; global route +0.230 / +0.082; routed base misses the release 1.4 goal on two bank-row detours; ECO one round (20 delay cells, 31 buffers and 2 clock buffers, 8 diodes, 5 resized); make signoff status 2 (idle power: timer VCD reader stoll)"
+route-23,"release 1.6: make signoff in one piece from a clean clone of e57c8fc (layout identical to route-22, same MD5 of the ECO netlist and base database); SIGNOFF OPEN on the parasitics tool row alone; make idle-power again in the same clone at 14c4f65",-1.12 (base; flow); +0.082 (ECO round 1 check); +0.082 (sign-off func slow),-1.49 (base; flow); 0 (ECO),+0.101 (ECO check fast); +0.098 (sign-off fast),0,0 (drc passes),639563 um2 of cells,"e57c8fc; ECO one round (20 delay cells, 31 buffers and 2 clock buffers, 8 diodes, 5 resized); SIGNOFF OPEN (27 passed); mutants 96.7% / 85%, same survivors; hand-off check passed, handoff-check-bad fails as it must; release bars FAIL on the parasitics row alone; full-load power 103.6 mW; clock wire 12.7%"
