@@ -654,9 +654,9 @@ abuts the pad, so they have no wire and no parasitics. The timing models give th
 Not signed off
 ~~~~~~~~~~~~~~
 
-The design is not signed off. Run route-21 (release 1.5, commit 0d7d1d4)
+The design is not signed off. Run route-24 (release 1.6, commit 14c4f65)
 ended SIGNOFF OPEN with the item below open alone, and the results document
-holds its figures (releases 1.0 to 1.4, routes 11, 13, 15, 16 and 17, ended
+holds its figures (releases 1.0 to 1.5, routes 11, 13, 15, 16, 17 and 21, ended
 the same way):
 
 .. list-table::

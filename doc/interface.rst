@@ -351,7 +351,7 @@ Contention and ordering
    * - chip reset during a host memory write
      - the word is written only if the reset is asserted after the sixth ``clk`` rising edge that follows the SCLK edge of its bit 0 (*SPI frames*); the rest of the memory is unchanged
    * - TDM enable cleared in mid-frame
-     - ``tdm_dout`` goes to 0 within 3 ``tdm_bclk`` cycles; toggles are kept
+     - ``tdm_dout`` goes to 0 within 3 ``tdm_bclk`` cycles; toggles and held words are kept, and ``CTRL.rx_mix`` goes on adding the last slot 0 word received, also when the enable falls at the bit clock that completes slot 0
    * - an SPI access in the first frame after a reset ends
      - served normally
    * - a TDM frame in the first ``tdm_bclk`` cycles after the enable rises

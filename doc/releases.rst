@@ -52,6 +52,10 @@ PASSED in each mode at each corner. No view is committed.
      - 0d7d1d4 or later
      - route-21 at 0d7d1d4
      - RTL repairs of resets, assertions, window steps and ``EXPONENT``; a new layout
+   * - 1.6
+     - 14c4f65 or later
+     - route-24 at 14c4f65
+     - the TDM port's held received word; a new layout
 
 RTL freeze
 ----------
@@ -83,6 +87,10 @@ RTL freeze
      - rtl/
      - 8566da2
      - Five faults mended at their cause, each with a failing bench case: falling-edge launch registers changed by a local reset between edges, assertion history across a reset of the gated datapath clock, a second WINDOW step not guarded, ``EXPONENT`` republished from before a ring clear, and SRAM pins changed by the chip reset between clock edges.
+   * - 1.6
+     - rtl/
+     - 6ba73d3
+     - The TDM port keeps bits 31:16 of each completed slot 0 word in a held word on the chip reset alone, loaded at the bit clock that raises the request. The received word behind a request was the slot shifter, which the port reset cleared at that same edge, so ``CTRL.rx_mix`` then added zero to the receiver while the port stayed disabled.
 
 rtl/ stays at 531f7c9 for release 1.3, because make rebuilds the database of
 release 1.2 from it before the ECO. Release 1.2 changes no RTL, and release
@@ -608,3 +616,56 @@ layout byte for byte, since no flow input changed.
 
 Release 1.3's ECO scripts, patch and sign-off configuration are kept in
 eco/release-1.3, outside the build and CI; they run at commit 33fefa7.
+
+Release 1.6
+-----------
+
+Release 1.6 mends one fault of release 1.5's RTL and is a new layout of the
+same floorplan and flow. The TDM port's received word behind a request was
+the slot shifter, which the port reset cleared at the bit clock that raised
+the request, so ``CTRL.rx_mix`` added zero to the receiver for as long as the
+port then stayed disabled. The port now holds bits 31:16 of the completed
+slot in a word that only the chip reset clears (6ba73d3), and a case of the
+``tdm`` run fails on release 1.5's RTL and passes on this one (e57c8fc).
+
+Its figures come from route-24 (runs/route-24.rst): ``make signoff`` in one
+piece in a clean clone of 14c4f65. Sign-off ended SIGNOFF OPEN with 27
+checks passed and the parasitics 'tool:' row open alone, and the release
+bars SIGNOFF FAIL on that row alone. Every project check passed, and the
+hand-off views were written and read back with HANDOFF CHECK PASSED in each
+mode at each corner. Route-22 (6ba73d3) and route-23 (e57c8fc) built the
+same layout byte for byte; in route-23 the idle-power check stopped on a
+real value of the bench in its activity dump, which 14c4f65 drops. Release
+1.6 is rebuilt with ``git checkout`` of its last commit and ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (route-21)
+     - release 1.6 (route-24)
+   * - setup, func, slow corner
+     - +0.353 ns
+     - +0.082 ns
+   * - hold, fast corner
+     - +0.094 ns
+     - +0.098 ns
+   * - routed base before the ECO (flow's report)
+     - setup +0.47 ns, no violation
+     - setup -1.12 ns, no hold violation (two nets round bank 3)
+   * - idle power, standard cells
+     - 4.7% (1.485 of 31.361 mW)
+     - 4.8% (1.485 of 31.214 mW)
+   * - full-load power (sign-off)
+     - 103.8 mW
+     - 103.6 mW
+   * - clock wire beyond each net's pin box
+     - 12.6% (15,667 of 124,023 um)
+     - 12.7% (15,803 of 124,631 um)
+   * - cell area
+     - 641,826 um2
+     - 639,563 um2
+   * - cells added by the post-route ECO
+     - 12 delay cells, 30 buffers, 16 diodes, 11 resized
+     - 20 delay cells, 31 buffers, 2 clock buffers, 8 diodes, 5 resized
+

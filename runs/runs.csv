@@ -33,3 +33,4 @@ route-20,"release 1.5: make sealed-gds from a clean clone of 8566da2, then make 
 route-21,"release 1.5: make signoff in one piece from a clean clone of 0d7d1d4 (layout identical to route-20, same MD5 of the ECO netlist and base database); SIGNOFF OPEN on the parasitics tool row alone",+0.47 (base; flow); +0.353 (ECO round 1 check); +0.353 (sign-off func slow),0,+0.085 (ECO check fast); +0.094 (sign-off fast),0,0 (drc passes),641826 um2 of cells,"0d7d1d4; ECO one round (12 delay cells, 30 buffers, 16 diodes, 11 resized); SIGNOFF OPEN (27 passed); mutants 96.7% / 85%; every project check passed; hand-off check passed, handoff-check-bad fails as it must; release bars FAIL on the parasitics row alone; full-load power 103.8 mW; idle 4.7%; clock wire 12.6%"
 route-22,"make signoff in one piece from a clean clone of 6ba73d3 (RTL repair, without the bench case), to judge the layout; SIGNOFF OPEN on the parasitics tool row alone; idle-power check stopped (fixed in 14c4f65)",-1.12 (base; flow); +0.082 (ECO round 1 check); +0.082 (sign-off func slow),-1.49 (base; flow); 0 (ECO),+0.101 (ECO check fast); +0.098 (sign-off fast),0,0 (drc passes),639563 um2 of cells,"6ba73d3; global route +0.230 / +0.082; routed base misses the release 1.4 goal on two bank-row detours; ECO one round (20 delay cells, 31 buffers and 2 clock buffers, 8 diodes, 5 resized); make signoff status 2 (idle power: timer VCD reader stoll)"
 route-23,"release 1.6: make signoff in one piece from a clean clone of e57c8fc (layout identical to route-22, same MD5 of the ECO netlist and base database); SIGNOFF OPEN on the parasitics tool row alone; make idle-power again in the same clone at 14c4f65",-1.12 (base; flow); +0.082 (ECO round 1 check); +0.082 (sign-off func slow),-1.49 (base; flow); 0 (ECO),+0.101 (ECO check fast); +0.098 (sign-off fast),0,0 (drc passes),639563 um2 of cells,"e57c8fc; ECO one round (20 delay cells, 31 buffers and 2 clock buffers, 8 diodes, 5 resized); SIGNOFF OPEN (27 passed); mutants 96.7% / 85%, same survivors; hand-off check passed, handoff-check-bad fails as it must; release bars FAIL on the parasitics row alone; full-load power 103.6 mW; clock wire 12.7%"
+route-24,"release 1.6: make signoff in one piece from a clean clone of 14c4f65 (layout identical to route-22 and route-23, same MD5 of the ECO netlist and base database); SIGNOFF OPEN on the parasitics tool row alone",-1.12 (base; flow); +0.082 (ECO round 1 check); +0.082 (sign-off func slow),-1.49 (base; flow); 0 (ECO),+0.101 (ECO check fast); +0.098 (sign-off fast),0,0 (drc passes),639563 um2 of cells,"14c4f65; ECO one round (20 delay cells, 31 buffers and 2 clock buffers, 8 diodes, 5 resized); SIGNOFF OPEN (27 passed); mutants 96.7% / 85%, same survivors; every project check passed; hand-off check passed, handoff-check-bad fails as it must; release bars FAIL on the parasitics row alone; full-load power 103.6 mW; idle 4.8%; clock wire 12.7%; bench RTL simulation 56.8 s"

@@ -13,12 +13,12 @@ cells.
 
 ![routed chip](runs/layout.png)
 
-The picture is release 1.5's routed chip from run route-21, as the flow's
+The picture is release 1.6's routed chip from run route-24, as the flow's
 final report draws it, reduced to 800 pixels. runs/spares-route-21.png shows
-the same run's placed spare cells by cluster.
+release 1.5's placed spare cells by cluster.
 
-**The design is not signed off.** The targets table gives release 1.5's
-figures from run route-21 at commit 0d7d1d4: one `make signoff` in one piece
+**The design is not signed off.** The targets table gives release 1.6's
+figures from run route-24 at commit 14c4f65: one `make signoff` in one piece
 from a clean clone of that commit, with an empty build folder and a HOME of
 its own. Sign-off ended SIGNOFF OPEN with 27 checks passed and the
 parasitics check open on its 'tool:' row alone (four analog nets, below).
@@ -31,44 +31,56 @@ release's commit, the run of its figures, its changes and how to rebuild it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 cycles | route-21 sign-off, 0d7d1d4 |
-| bench runs on the RTL | all pass | 17 of 17 items (12 runs), 37.2 s of RTL simulation by wall clock | route-21 sign-off, 0d7d1d4 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | route-21 sign-off, 0d7d1d4 |
-| mutants | as the lock's bars | 96.7% killed, 85% of control mutants (survivors 21, 93, 106, 108 proved to change no output) | route-21 sign-off, 0d7d1d4 |
-| gate simulation, equivalence, RTL match, crossings, structure | pass | pass (gate simulation 24 of 24 on both netlists) | route-21 sign-off, 0d7d1d4 |
-| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.353 ns (func; release 1.4 +0.459 ns) | route-21 sign-off, 0d7d1d4 |
-| hold, every corner and mode | >= 0 | +0.094 ns (fast corner; release 1.4 +0.106 ns) | route-21 sign-off, 0d7d1d4 |
-| routed base before the post-route ECO (release 1.4 goal) | setup >= -0.087 ns, no hold violation, flow's report | met: setup +0.47 ns, no setup or hold violation | route-21 base (flow's report), 0d7d1d4 |
-| post-route ECO (release 1.4 goal) | one round of last fixes | one round: 12 delay cells, 30 buffers, 16 diodes, 11 resized | route-21, 0d7d1d4 |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass at every corner and mode | route-21 sign-off, 0d7d1d4 |
-| clock-pin slew, port skew, port budgets, constraints and exceptions | as the limits | pass | route-21 sign-off, 0d7d1d4 |
-| parasitics of every loaded net | all | open, four analog port nets partly annotated ('tool:' row); `make analog-spef` passes all twelve analog nets | route-21 sign-off, 0d7d1d4 |
-| utilization | 53% | 52.0% at placement, 54.1% with macros at the end | route-21 (`make check-floorplan`; sign-off), 0d7d1d4 |
-| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2 | route-21 (`make check-floorplan`), 0d7d1d4 |
-| floorplan, pad order, scan chains, spare clusters | as the plan | pass | route-21 (`make check-floorplan`), 0d7d1d4 |
-| global-route overflow, router markers, antennas | 0 | overflow 0, 0 router markers, antenna passes | route-21 sign-off, 0d7d1d4 |
-| routing (opens, shorts), LVS | clean | clean | route-21 sign-off, 0d7d1d4 |
-| DRC (KLayout, main, density and extra rules) | clean | 0 violations | route-21 sign-off, 0d7d1d4 |
-| static IR drop per rail | 3% | VDD 0.42%, VSS 0.34%, avdd 0.46%, avss 0.56% | route-21 sign-off, 0d7d1d4 |
-| current per grid segment | technology LEF's DC limits | worst segment at 44.7% of its limit | route-21 (`make ir-limits`), 0d7d1d4 |
-| full-load power (sign-off workload, typical) | recorded | 103.8 mW | route-21 sign-off, 0d7d1d4 |
-| idle power | at most 15% of full load | 4.7% (1.485 of 31.361 mW of standard-cell power) | route-21 (`make idle-power`), 0d7d1d4 |
-| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 12.6%, goal not met | route-21 (clock wire report), 0d7d1d4 |
-| SRAM pins only at clk edges, through chip resets | pass | pass (midreset, keep) | route-21 (`make sram-pin-check`), 0d7d1d4 |
-| scan shift, four chains | pass | pass at 50 ns | route-21 (`make scan-shift`), 0d7d1d4 |
-| four-state reset check | no unknown control output | pass on the RTL and the routed netlist | route-21 (`make xcheck`), 0d7d1d4 |
-| capture-mode timing | >= 0 | pass at the slow and fast corners | route-21 (`make capture-timing`), 0d7d1d4 |
-| hand-off views read back | pass | pass in func, shift and capture at the slow, typical and fast corners; `make handoff-check-bad` fails as it must | route-21 (`make handoff-check`), 0d7d1d4 |
-| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | 33,732 logic cells and 382 spare cells (34,114 with them), 45,606 placed cells | route-21 sign-off, 0d7d1d4 |
+| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 cycles | route-24 sign-off, 14c4f65 |
+| bench runs on the RTL | all pass | 17 of 17 items (12 runs), 56.8 s of RTL simulation by wall clock, beside sign-off's other checks | route-24 sign-off, 14c4f65 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | route-24 sign-off, 14c4f65 |
+| mutants | as the lock's bars | 96.7% killed, 85% of control mutants (survivors 21, 93, 106, 108 proved to change no output) | route-24 sign-off, 14c4f65 |
+| gate simulation, equivalence, RTL match, crossings, structure | pass | pass (gate simulation 24 of 24 on both netlists) | route-24 sign-off, 14c4f65 |
+| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.082 ns (func; release 1.5 +0.353 ns) | route-24 sign-off, 14c4f65 |
+| hold, every corner and mode | >= 0 | +0.098 ns (fast corner; release 1.5 +0.094 ns) | route-24 sign-off, 14c4f65 |
+| routed base before the post-route ECO (release 1.4 goal) | setup >= -0.087 ns, no hold violation, flow's report | missed: setup -1.12 ns (TNS -1.49 ns), no hold violation | route-24 base (flow's report), 14c4f65 |
+| post-route ECO (release 1.4 goal) | one round of last fixes | one round: 20 delay cells, 31 buffers, 2 clock buffers, 8 diodes, 5 resized | route-24, 14c4f65 |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass at every corner and mode | route-24 sign-off, 14c4f65 |
+| clock-pin slew, port skew, port budgets, constraints and exceptions | as the limits | pass | route-24 sign-off, 14c4f65 |
+| parasitics of every loaded net | all | open, four analog port nets partly annotated ('tool:' row); `make analog-spef` passes all twelve analog nets | route-24 sign-off, 14c4f65 |
+| utilization | 53% | 51.9% at placement, 54.0% with macros at the end | route-24 (`make check-floorplan`; sign-off), 14c4f65 |
+| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2 | route-24 (`make check-floorplan`), 14c4f65 |
+| floorplan, pad order, scan chains, spare clusters | as the plan | pass | route-24 (`make check-floorplan`), 14c4f65 |
+| global-route overflow, router markers, antennas | 0 | overflow 0, 0 router markers, antenna passes | route-24 sign-off, 14c4f65 |
+| routing (opens, shorts), LVS | clean | clean | route-24 sign-off, 14c4f65 |
+| DRC (KLayout, main, density and extra rules) | clean | 0 violations | route-24 sign-off, 14c4f65 |
+| static IR drop per rail | 3% | VDD 0.40%, VSS 0.35%, avdd 0.46%, avss 0.56% | route-24 sign-off, 14c4f65 |
+| current per grid segment | technology LEF's DC limits | worst segment at 34.9% of its limit | route-24 (`make ir-limits`), 14c4f65 |
+| full-load power (sign-off workload, typical) | recorded | 103.6 mW | route-24 sign-off, 14c4f65 |
+| idle power | at most 15% of full load | 4.8% (1.485 of 31.214 mW of standard-cell power) | route-24 (`make idle-power`), 14c4f65 |
+| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 12.7%, goal not met | route-24 (clock wire report), 14c4f65 |
+| SRAM pins only at clk edges, through chip resets | pass | pass (midreset, keep) | route-24 (`make sram-pin-check`), 14c4f65 |
+| scan shift, four chains | pass | pass at 50 ns | route-24 (`make scan-shift`), 14c4f65 |
+| four-state reset check | no unknown control output | pass on the RTL and the routed netlist | route-24 (`make xcheck`), 14c4f65 |
+| capture-mode timing | >= 0 | pass at the slow and fast corners | route-24 (`make capture-timing`), 14c4f65 |
+| hand-off views read back | pass | pass in func, shift and capture at the slow, typical and fast corners; `make handoff-check-bad` fails as it must | route-24 (`make handoff-check`), 14c4f65 |
+| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | 33,537 logic cells and 382 spare cells (33,919 with them), 45,341 placed cells | route-24 sign-off, 14c4f65 |
 
 Figures rest on the abstract views of the SRAMs and the converter, and the
 converter's supply current (1 mA) is an estimate of its views. The flow's own
 figures use its nominal extraction and are estimates, while sign-off extracts
-its own. doc/results.rst holds route-21's whole sign-off by mode and corner,
-and runs/route-21.rst compares it with route-20, whose layout it repeats
-byte for byte (runs/route-20.rst compares that layout with route-17).
+its own. doc/results.rst holds route-24's whole sign-off by mode and corner,
+and runs/route-24.rst and runs/route-23.rst compare it with route-21. Route-22 (6ba73d3) and
+route-23 (e57c8fc) built the same layout byte for byte; no flow input
+differs between those commits and 14c4f65.
 
 ## What is closed and what is open
+
+Closed in release 1.6: the TDM port keeps the received slot 0 word behind
+its request in a held word that only the chip reset clears, so a port reset
+at the bit clock that raises the request no longer hands a word of 0 to
+`CTRL.rx_mix`; a bench case in the `tdm` run fails on release 1.5's RTL and
+passes on this one; a new layout (route-24) whose post-route ECO needed one
+round and whose sign-off stands at SIGNOFF OPEN on the parasitics 'tool:'
+row alone, with every project check passing and the hand-off read-back
+passing in every mode and corner; and the idle-power check, which now drops
+the bench's real variables from its activity dumps, since the timer's dump
+reader stopped on them.
 
 Closed in release 1.5: the RTL repairs of its release notes (resets that
 change the converter's and the TDM port's pins only at their falling edges
@@ -87,12 +99,26 @@ proofs and scratch runs, the converter's views, the constraints of the func,
 shift and capture modes, the flow from synthesis to a routed, sealed and
 filled GDS with 382 spare cells, and the hand-off views. Release 1.3's ECO
 scripts and patch are kept in eco/release-1.3, outside the build and CI;
-they run at commit 33fefa7. CI (`.ci/run`) passed on a clean clone of 0d7d1d4
+they run at commit 33fefa7. CI (`.ci/run`) passed on a clean clone of 14c4f65
 with an empty HOME, in 19 minutes; the commits after it change records and
 documents alone.
 
 Open:
 
+- The routed base misses the release 1.4 goal in the flow's report (setup
+  -1.12 ns against -0.087 ns; route-21 met it at +0.47 ns). Two nets from
+  the sequencer's `pass` decode to bank port 0's address register, each
+  about 235 um by its pin box and driven by a 1x cell, were routed round
+  bank 3 over 776 and 778 um, with slews of 3.49 and 2.18 ns, where global
+  route gave them no slew miss. The post-route ECO buffers them in its one
+  round, and sign-off's setup is +0.082 ns. Why detailed routing detours
+  where global route did not was not analysed.
+- The `tdm` run's test-mode case leaves test mode at a clock phase that it
+  waits for, and in test mode the TDM port counts on with `tdm_din` low. A
+  wait of more than about 30 clk cycles lets the port complete a slot of
+  zeros, which the case then reports as a wrong receiver word. The case
+  passes in this release; a draft of the port-reset case that shifted the
+  run's timing made it fail.
 - Sign-off reports four analog port nets (`vref`, `mic_bias`, `rcv_p`,
   `rcv_n`) partly annotated at every corner, because it counts the pin of
   each bond pad's cover cell, which joins the pad by abutment and has no
@@ -120,18 +146,20 @@ Open:
   status gate's `mem_req_q` term rest on assumptions that other proofs of the
   same target prove.
 - The clock wire goal of release 1.1 (at most 10% beyond the nets' boxes) is
-  missed at 12.6% in route-21 and route-20 (12.7% in route-17). In route-17, nets at most 50 um beyond
+  missed at 12.7% in route-24 (12.6% in route-21 and route-20, 12.7% in route-17). In route-17, nets at most 50 um beyond
   their box, the Steiner length of leaf nets of about seven pins, hold 8.8%
   of the clock wire, and 48 longer nets 4.0%, led by the pad branch's first
   net (435 um) and a leaf of `clock_south_mac` (428 um).
 - The bench's RTL simulation figure is a wall-clock time, near the 40 s that
-  sign-off advises (37.2 s in route-21, 33.1 s in route-20, 32.2 s in route-17), and the
+  sign-off advises, and above it in route-24 (56.8 s beside sign-off's other checks at eight jobs; 41.8 s in route-23, 37.2 s in route-21, 33.1 s in route-20), and the
   twelve runs are sign-off's limit, so a later case must join an existing
   run.
-- The routed base still has slew misses on nets that cross the lower bank
-  row from the twiddle and gain SRAMs' side to the multipliers' operand
-  registers (up to 3.49 ns against 2.507 ns in the flow's report); the ECO
-  repairs them.
+- The routed base has slew misses in the flow's report on six nets, each
+  driven by a 1x cell across a pin box of 218 to 368 um (up to 3.49 ns
+  against 2.507 ns; the first of the two detours above is one of them), and
+  on two data pins of bank 3 (0.46 and 0.40 ns against 0.38 ns); the ECO
+  repairs them. Why repair before routing left 1x drivers on such nets was
+  not analysed.
 - The spare tie nets are named after their tie cells until the ECO's last
   step renames them, and the spare-cell script and the floorplan check share
   the same way of finding a unit's cells (`duplicates` lists it).
