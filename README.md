@@ -99,9 +99,9 @@ proofs and scratch runs, the converter's views, the constraints of the func,
 shift and capture modes, the flow from synthesis to a routed, sealed and
 filled GDS with 382 spare cells, and the hand-off views. Release 1.3's ECO
 scripts and patch are kept in eco/release-1.3, outside the build and CI;
-they run at commit 33fefa7. CI (`.ci/run`) passed on a clean clone of 14c4f65
-with an empty HOME, in 19 minutes; the commits after it change records and
-documents alone.
+they run at commit 33fefa7. CI (`.ci/run`) passed on a clean clone of 1013727
+with an empty HOME, in 34 minutes; the commits after it change the README
+alone.
 
 Open:
 
