@@ -168,15 +168,21 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(BUILD)/signoff/early
 
 # every check of the routed chip, then the project's own; all run, and any failure fails the target
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv from this run)
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv from this run). The layout's antenna check runs
+# beside the others, since it takes over half an hour on one thread.
 SIGNOFF_OUT := $(BUILD)/signoff/wola_chip
 SIGNOFF_ARGS ?=
 signoff: sealed-gds
+	mkdir -p $(BUILD)/checks
 	status=0; \
+	$(MAKE) --no-print-directory antenna-gds > $(BUILD)/checks/antenna_gds.log 2>&1 & antenna=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan xcheck sram-pin-check scan-shift idle-power ir-limits capture-timing analog-spef pad-protection; do \
+	for check in check-floorplan xcheck sram-pin-check scan-shift idle-power ir-limits capture-timing analog-spef pad-protection \
+	  antenna-gds-bad; do \
 	  $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	done; \
+	wait $$antenna || status=1; \
+	cat $(BUILD)/checks/antenna_gds.log; \
 	exit $$status
 
 # results document from a whole sign-off and the project's checks on the same database

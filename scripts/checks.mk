@@ -69,3 +69,20 @@ handoff-check-bad:
 .PHONY: scratch-runs
 scratch-runs:
 	$(or $(PYTHON),python3) scripts/scratch_runs.py --work $(or $(BUILD),build)/scratch $(SCRATCH_ARGS)
+
+# antenna rules on the sealed layout, with the gates and wires inside every cell and block, each
+# gate protected only from the metal that joins it to a diffusion (scripts/antenna_gds.py)
+ANTENNA_GDS ?= $(RELEASE_GDS)
+.PHONY: antenna-gds antenna-gds-bad
+antenna-gds:
+	$(or $(PYTHON),python3) scripts/antenna_gds.py $(ANTENNA_GDS) wola_chip $(CHECKS_WORK)/antenna_gds --threads 4
+
+# The same check on three gates on long wires (scripts/antenna_bad_gds.py). The target passes only
+# if the check marks the gate with no diffusion and the one whose diffusion joins above its wire,
+# and not the one whose diffusion joins at Metal1.
+antenna-gds-bad:
+	mkdir -p $(CHECKS_WORK)/antenna_gds_bad
+	$(PYTHON_EXE) scripts/antenna_bad_gds.py $(CHECKS_WORK)/antenna_gds_bad/antenna_bad.gds
+	$(or $(PYTHON),python3) scripts/antenna_gds.py $(CHECKS_WORK)/antenna_gds_bad/antenna_bad.gds antenna_bad \
+	  $(CHECKS_WORK)/antenna_gds_bad --threads 2 \
+	  --expect-fail 0.75,0.25 --expect-fail 800.75,0.25 --expect-pass 400.75,0.25
