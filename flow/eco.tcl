@@ -1,5 +1,5 @@
-# Post-route ECO on the routed database: clock fanout, slew, capacitance,
-# setup and hold repair in func, then hold repair in the shift and capture
+# Post-route ECO on the routed database: antenna diodes at the hard blocks'
+# pins, clock fanout, slew, capacitance, setup and hold repair in func, then hold repair in the shift and capture
 # modes, with parasitics extracted from the routed wires, legalization of
 # only the new and resized cells, then global and detailed routing of the
 # nets that repair touched. It writes 6_1_fill.odb of its round's variant,
@@ -300,6 +300,13 @@ dict for {name state} $before {
 set ::cells_before [dict size $::step_masters]
 set ::cell_changes [dict create]
 count_cells divided_clocks
+
+# antenna diodes at the hard blocks' pins, before repair so that repair
+# times their loads, and again after it for the pins that repair moved to
+# new nets (block_diodes.tcl)
+source [file join [file dirname [info script]] block_diodes.tcl]
+place_block_diodes "before repair"
+count_cells block_diodes
 
 # buffers that this stage inserts by name, numbered in order
 set ::eco_buffers 0
@@ -628,6 +635,8 @@ proc buffer_changed_macro_inputs { before } {
 }
 buffer_changed_macro_inputs $before
 count_cells changed_macro_inputs
+place_block_diodes "after repair"
+count_cells block_diodes
 
 # only new and resized cells move in legalization
 set locked {}

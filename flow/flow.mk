@@ -165,7 +165,7 @@ eco-round:
 	cat $(ECO_ROUNDS)_$(ROUND)/eco_summary.txt $(ECO_ROUNDS)_$(ROUND)/eco_cells.txt
 
 $(FINAL_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(WOLA_FLOW_DIR)/eco.tcl $(WOLA_FLOW_DIR)/eco_extract.tcl \
-  $(WOLA_FLOW_DIR)/clock_leaves.tcl $(WOLA_FLOW_DIR)/analog_wires.tcl $(MODE_SDCS)
+  $(WOLA_FLOW_DIR)/block_diodes.tcl $(WOLA_FLOW_DIR)/clock_leaves.tcl $(WOLA_FLOW_DIR)/analog_wires.tcl $(MODE_SDCS)
 	$(MAKE) --no-print-directory -C $(WOLA_ROOT_DIR) eco-round ROUND=1 ECO_INPUT=$(FLOW_RESULTS)/6_final.odb
 	kept=1; \
 	if $(ECO_VIOLATIONS) $(ECO_ROUNDS)_1/eco_summary.txt; then \
