@@ -21,6 +21,11 @@ proc isolate_far_clock_pins { distance prefix } {
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver $iterm
+      } elseif { [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL" } {
+        # an antenna diode is no tree buffer: counted as one, the diode
+        # beside the converter's clock pin made the net a trunk, and the
+        # converter got a copy of the net's clock gate with one input open
+        continue
       } elseif { [[[$iterm getInst] getMaster] isSequential] } {
         lappend registers $iterm
       } else {
