@@ -215,6 +215,22 @@ on the south and west edges on Metal3 and Metal4, 2 um deep:
      - y 249 to 251
      - 2
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+The converter's LEF gives no gate or antenna area, so the chip's antenna
+checks see no gate on its pins. The chip's post-route ECO gives each digital
+input of the converter, of the SRAMs and of the pads an antenna diode
+(``sg13g2_antennanp``) on its net near the pin, and each cell input that
+such a block's output drives a diode near that cell, unless a diode or a
+driving cell of the net already stands within 50 um (flow/block_diodes.tcl).
+Beside the converter no cell stands inside the 30 um keep-out, so its diodes
+sit just outside it. They protect the converter's gates only from the metal
+layer at which they join the net, and they do not see the converter's own
+wires: its layout must keep the ratio of its own wire on each pin, with the
+chip's wire from the keep-out's edge, under the technology's limit, or bring
+diodes of its own.
+
 Routes to the pads
 ~~~~~~~~~~~~~~~~~~
 
@@ -654,10 +670,13 @@ abuts the pad, so they have no wire and no parasitics. The timing models give th
 Not signed off
 ~~~~~~~~~~~~~~
 
-The design is not signed off. Run route-24 (release 1.6, commit 14c4f65)
+The design is not signed off. Run route-26 (release 1.7, commit 35409d3)
 ended SIGNOFF OPEN with the item below open alone, and the results document
-holds its figures (releases 1.0 to 1.5, routes 11, 13, 15, 16, 17 and 21, ended
-the same way):
+holds its figures (releases 1.0 to 1.6, routes 11, 13, 15, 16, 17, 21 and 24,
+ended the same way). The project's antenna check of the sealed GDS (``make
+antenna-gds``) marks two cell inputs of route-26, one on the converter's
+``mic1_data[4]``, whose driver the GDS does not hold, and one ordinary net
+at 200.4 against 200; the README lists both:
 
 .. list-table::
    :header-rows: 1

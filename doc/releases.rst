@@ -56,6 +56,10 @@ PASSED in each mode at each corner. No view is committed.
      - 14c4f65 or later
      - route-24 at 14c4f65
      - the TDM port's held received word; a new layout
+   * - 1.7
+     - 35409d3 or later
+     - route-26, base at 47be1c5 (route-25), ECO onwards at 35409d3
+     - antenna diodes at the hard blocks' pins; the layout's antenna check with the gates inside the blocks
 
 RTL freeze
 ----------
@@ -669,3 +673,61 @@ real value of the bench in its activity dump, which 14c4f65 drops. Release
      - 12 delay cells, 30 buffers, 16 diodes, 11 resized
      - 20 delay cells, 31 buffers, 2 clock buffers, 8 diodes, 5 resized
 
+Release 1.7
+-----------
+
+Release 1.7 keeps release 1.6's RTL, floorplan and routed base, and changes
+the post-route ECO. The layout's antenna rules count the gates and wire
+inside the SRAMs and pads, which the timer's antenna check does not see: on
+release 1.6's layout an SRAM address input was over the limit. The ECO now
+gives every signal input of an SRAM, of the converter and of a pad a diode
+near the pin, and every cell input that such a block's output drives a
+diode near that cell, unless a diode or a driver of the net already stands
+within 50 um (flow/block_diodes.tcl, a36ccda), and its clock-leaf pass
+skips antenna cells (35409d3). ``make antenna-gds`` runs the kit's antenna
+deck, changed so that a gate is protected only from the metal layer that
+joins it to a diffusion, on the sealed GDS (b10f5e6).
+
+Its figures come from route-26 (runs/route-25.rst): ``make signoff`` in a
+clean clone of 35409d3 on the routed base that ``make finish`` built in a
+clean clone of 47be1c5 (route-25), byte for byte release 1.6's. No input of
+the base differs between the commits; the run is not one ``make signoff``
+in one piece. Sign-off ended SIGNOFF OPEN with 27 checks passed and the
+parasitics 'tool:' row open alone, and the release bars SIGNOFF FAIL on that
+row alone. Every project check passed except ``make antenna-gds``, which
+marks 4 gates on two cell inputs: one on a converter output net, whose
+driver the GDS does not hold (525.5 on Metal3), and one ordinary net at
+200.4 on Metal4. The hand-off views were written and read back with HANDOFF
+CHECK PASSED in each mode at each corner. Release 1.7 is rebuilt with ``git
+checkout`` of its last commit and ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6 (route-24)
+     - release 1.7 (route-26)
+   * - setup, func, slow corner
+     - +0.082 ns
+     - +0.045 ns
+   * - hold, fast corner
+     - +0.098 ns
+     - +0.097 ns
+   * - gates over the antenna limit in ``make antenna-gds``
+     - not run (46 on the routed base, which release 1.7 shares)
+     - 4, on two cell inputs, none inside an SRAM
+   * - idle power, standard cells
+     - 4.8% (1.485 of 31.214 mW)
+     - 4.7% (1.486 of 31.283 mW)
+   * - full-load power (sign-off)
+     - 103.6 mW
+     - 103.7 mW
+   * - cell area
+     - 639,563 um2
+     - 649,699 um2
+   * - placed cells
+     - 45,341
+     - 46,389
+   * - cells added by the post-route ECO
+     - 20 delay cells, 31 buffers, 2 clock buffers, 8 diodes, 5 resized
+     - 563 block diodes, 4 antenna diodes, 523 buffers, 2 clock buffers, 17 delay cells, 5 resized

@@ -34,3 +34,5 @@ route-21,"release 1.5: make signoff in one piece from a clean clone of 0d7d1d4 (
 route-22,"make signoff in one piece from a clean clone of 6ba73d3 (RTL repair, without the bench case), to judge the layout; SIGNOFF OPEN on the parasitics tool row alone; idle-power check stopped (fixed in 14c4f65)",-1.12 (base; flow); +0.082 (ECO round 1 check); +0.082 (sign-off func slow),-1.49 (base; flow); 0 (ECO),+0.101 (ECO check fast); +0.098 (sign-off fast),0,0 (drc passes),639563 um2 of cells,"6ba73d3; global route +0.230 / +0.082; routed base misses the release 1.4 goal on two bank-row detours; ECO one round (20 delay cells, 31 buffers and 2 clock buffers, 8 diodes, 5 resized); make signoff status 2 (idle power: timer VCD reader stoll)"
 route-23,"release 1.6: make signoff in one piece from a clean clone of e57c8fc (layout identical to route-22, same MD5 of the ECO netlist and base database); SIGNOFF OPEN on the parasitics tool row alone; make idle-power again in the same clone at 14c4f65",-1.12 (base; flow); +0.082 (ECO round 1 check); +0.082 (sign-off func slow),-1.49 (base; flow); 0 (ECO),+0.101 (ECO check fast); +0.098 (sign-off fast),0,0 (drc passes),639563 um2 of cells,"e57c8fc; ECO one round (20 delay cells, 31 buffers and 2 clock buffers, 8 diodes, 5 resized); SIGNOFF OPEN (27 passed); mutants 96.7% / 85%, same survivors; hand-off check passed, handoff-check-bad fails as it must; release bars FAIL on the parasitics row alone; full-load power 103.6 mW; clock wire 12.7%"
 route-24,"release 1.6: make signoff in one piece from a clean clone of 14c4f65 (layout identical to route-22 and route-23, same MD5 of the ECO netlist and base database); SIGNOFF OPEN on the parasitics tool row alone",-1.12 (base; flow); +0.082 (ECO round 1 check); +0.082 (sign-off func slow),-1.49 (base; flow); 0 (ECO),+0.101 (ECO check fast); +0.098 (sign-off fast),0,0 (drc passes),639563 um2 of cells,"14c4f65; ECO one round (20 delay cells, 31 buffers and 2 clock buffers, 8 diodes, 5 resized); SIGNOFF OPEN (27 passed); mutants 96.7% / 85%, same survivors; every project check passed; hand-off check passed, handoff-check-bad fails as it must; release bars FAIL on the parasitics row alone; full-load power 103.6 mW; idle 4.8%; clock wire 12.7%; bench RTL simulation 56.8 s"
+route-25,"make finish in a clean clone of 47be1c5 (routed base, byte for byte route-24's), then make signoff at a36ccda in the same clone; stopped during drc",-1.12 (base; flow); +0.110 (ECO round 1 check),-1.49 (base; flow); 0 (ECO),+0.077 (ECO check fast),0,not finished (drc stopped),not recorded,"a36ccda; ECO block diodes 564; sign-off failed structure, equiv, gatesim and rtl on the converter's clock: the clock-leaf pass took the diode beside u_afe/clk for a tree buffer and added an and2_1 with B open (35409d3 fixes it); antenna-gds on the base GDS 46 gates marked, on the sealed GDS 4"
+route-26,release 1.7: make signoff in a clean clone of 35409d3 on route-25's routed base (copied; no base input differs); SIGNOFF OPEN on the parasitics tool row alone,-1.12 (base; flow); +0.045 (ECO round 1 check); +0.045 (sign-off func slow),-1.49 (base; flow); 0 (ECO),+0.092 (ECO check fast); +0.097 (sign-off fast),0,0 (drc passes),649699 um2 of cells,"35409d3; ECO one round (563 block diodes, 4 antenna diodes, 523 buffers of which 492 beside macro pins, 2 clock buffers, 17 delay cells, 5 resized); SIGNOFF OPEN (27 passed); make antenna-gds FAIL: 4 gates on two cell inputs (525.5 on Metal3 on a converter output net, 200.4 on Metal4); every other project check passed; idle 4.7%; hand-off check passed; release bars FAIL on the parasitics row alone; full-load power 103.7 mW; clock wire 12.7%; bench RTL simulation 29.3 s"

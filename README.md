@@ -8,68 +8,86 @@ from one of two listening programs, and rebuilds the signal by inverse
 transform and overlap-add. Processed channel 0 goes back to the converter's
 receiver, and both channels go out on a TDM port. A host loads macrocode,
 windows, twiddles and gains over SPI. The chip is one flat level, `wola_chip`:
-a 56-pad ring, ten SRAMs, the converter black box and about 45,000 placed standard
+a 56-pad ring, ten SRAMs, the converter black box and about 46,000 placed standard
 cells.
 
 ![routed chip](runs/layout.png)
 
-The picture is release 1.6's routed chip from run route-24, as the flow's
+The picture is release 1.7's routed chip from run route-26, as the flow's
 final report draws it, reduced to 800 pixels. runs/spares-route-21.png shows
 release 1.5's placed spare cells by cluster.
 
-**The design is not signed off.** The targets table gives release 1.6's
-figures from run route-24 at commit 14c4f65: one `make signoff` in one piece
-from a clean clone of that commit, with an empty build folder and a HOME of
-its own. Sign-off ended SIGNOFF OPEN with 27 checks passed and the
-parasitics check open on its 'tool:' row alone (four analog nets, below).
-Every project check passed, and the hand-off views were written and read
-back with HANDOFF CHECK PASSED. Sign-off's release bars ended SIGNOFF FAIL
-on the same row, since they admit no open row. doc/releases.rst gives each
-release's commit, the run of its figures, its changes and how to rebuild it.
+**The design is not signed off.** The targets table gives release 1.7's
+figures from run route-26 at commit 35409d3: `make signoff` in a clean clone
+of that commit with a HOME of its own, on a routed base that `make finish`
+had built in a clean clone of 47be1c5 (route-25). No input of the base
+differs between the two commits, and the base is route-24's byte for byte,
+but the run is not one `make signoff` in one piece. Sign-off ended SIGNOFF
+OPEN with 27 checks passed and the parasitics check open on its 'tool:' row
+alone (four analog nets, below). Every project check passed except `make
+antenna-gds`, the layout's antenna check with the gates inside the blocks,
+which marks two cell inputs (below). The hand-off views were written and
+read back with HANDOFF CHECK PASSED. Sign-off's release bars ended SIGNOFF
+FAIL on the parasitics row, since they admit no open row. doc/releases.rst
+gives each release's commit, the run of its figures, its changes and how to
+rebuild it.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 cycles | route-24 sign-off, 14c4f65 |
-| bench runs on the RTL | all pass | 17 of 17 items (12 runs), 56.8 s of RTL simulation by wall clock, beside sign-off's other checks | route-24 sign-off, 14c4f65 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | route-24 sign-off, 14c4f65 |
-| mutants | as the lock's bars | 96.7% killed, 85% of control mutants (survivors 21, 93, 106, 108 proved to change no output) | route-24 sign-off, 14c4f65 |
-| gate simulation, equivalence, RTL match, crossings, structure | pass | pass (gate simulation 24 of 24 on both netlists) | route-24 sign-off, 14c4f65 |
-| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.082 ns (func; release 1.5 +0.353 ns) | route-24 sign-off, 14c4f65 |
-| hold, every corner and mode | >= 0 | +0.098 ns (fast corner; release 1.5 +0.094 ns) | route-24 sign-off, 14c4f65 |
-| routed base before the post-route ECO (release 1.4 goal) | setup >= -0.087 ns, no hold violation, flow's report | missed: setup -1.12 ns (TNS -1.49 ns), no hold violation | route-24 base (flow's report), 14c4f65 |
-| post-route ECO (release 1.4 goal) | one round of last fixes | one round: 20 delay cells, 31 buffers, 2 clock buffers, 8 diodes, 5 resized | route-24, 14c4f65 |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass at every corner and mode | route-24 sign-off, 14c4f65 |
-| clock-pin slew, port skew, port budgets, constraints and exceptions | as the limits | pass | route-24 sign-off, 14c4f65 |
-| parasitics of every loaded net | all | open, four analog port nets partly annotated ('tool:' row); `make analog-spef` passes all twelve analog nets | route-24 sign-off, 14c4f65 |
-| utilization | 53% | 51.9% at placement, 54.0% with macros at the end | route-24 (`make check-floorplan`; sign-off), 14c4f65 |
-| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2 | route-24 (`make check-floorplan`), 14c4f65 |
-| floorplan, pad order, scan chains, spare clusters | as the plan | pass | route-24 (`make check-floorplan`), 14c4f65 |
-| global-route overflow, router markers, antennas | 0 | overflow 0, 0 router markers, antenna passes | route-24 sign-off, 14c4f65 |
-| routing (opens, shorts), LVS | clean | clean | route-24 sign-off, 14c4f65 |
-| DRC (KLayout, main, density and extra rules) | clean | 0 violations | route-24 sign-off, 14c4f65 |
-| static IR drop per rail | 3% | VDD 0.40%, VSS 0.35%, avdd 0.46%, avss 0.56% | route-24 sign-off, 14c4f65 |
-| current per grid segment | technology LEF's DC limits | worst segment at 34.9% of its limit | route-24 (`make ir-limits`), 14c4f65 |
-| full-load power (sign-off workload, typical) | recorded | 103.6 mW | route-24 sign-off, 14c4f65 |
-| idle power | at most 15% of full load | 4.8% (1.485 of 31.214 mW of standard-cell power) | route-24 (`make idle-power`), 14c4f65 |
-| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 12.7%, goal not met | route-24 (clock wire report), 14c4f65 |
-| SRAM pins only at clk edges, through chip resets | pass | pass (midreset, keep) | route-24 (`make sram-pin-check`), 14c4f65 |
-| scan shift, four chains | pass | pass at 50 ns | route-24 (`make scan-shift`), 14c4f65 |
-| four-state reset check | no unknown control output | pass on the RTL and the routed netlist | route-24 (`make xcheck`), 14c4f65 |
-| capture-mode timing | >= 0 | pass at the slow and fast corners | route-24 (`make capture-timing`), 14c4f65 |
-| hand-off views read back | pass | pass in func, shift and capture at the slow, typical and fast corners; `make handoff-check-bad` fails as it must | route-24 (`make handoff-check`), 14c4f65 |
-| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | 33,537 logic cells and 382 spare cells (33,919 with them), 45,341 placed cells | route-24 sign-off, 14c4f65 |
+| hop length at `NUM_CMUL` = 2 | at most 2,600 cycles | 2,564 cycles | route-26 sign-off, 35409d3 |
+| bench runs on the RTL | all pass | 17 of 17 items (12 runs), 29.3 s of RTL simulation by wall clock, beside sign-off's other checks | route-26 sign-off, 35409d3 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | route-26 sign-off, 35409d3 |
+| mutants | as the lock's bars | 96.7% killed, 85% of control mutants (survivors 21, 93, 106, 108 proved to change no output) | route-26 sign-off, 35409d3 |
+| gate simulation, equivalence, RTL match, crossings, structure | pass | pass (gate simulation 24 of 24 on both netlists) | route-26 sign-off, 35409d3 |
+| setup, slow corner, 8.68 ns with OCV and 0.26 ns uncertainty | >= 0 | +0.045 ns (func; release 1.6 +0.082 ns) | route-26 sign-off, 35409d3 |
+| hold, every corner and mode | >= 0 | +0.097 ns (fast corner; release 1.6 +0.098 ns) | route-26 sign-off, 35409d3 |
+| routed base before the post-route ECO (release 1.4 goal) | setup >= -0.087 ns, no hold violation, flow's report | missed: setup -1.12 ns (TNS -1.49 ns), no hold violation | route-25 base (flow's report), 47be1c5 |
+| post-route ECO (release 1.4 goal) | one round of last fixes | one round: 563 diodes at the hard blocks, 4 antenna diodes, 523 buffers (492 beside macro pins on nets the diodes changed), 2 clock buffers, 17 delay cells, 5 resized | route-26, 35409d3 |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass at every corner and mode | route-26 sign-off, 35409d3 |
+| clock-pin slew, port skew, port budgets, constraints and exceptions | as the limits | pass | route-26 sign-off, 35409d3 |
+| parasitics of every loaded net | all | open, four analog port nets partly annotated ('tool:' row); `make analog-spef` passes all twelve analog nets | route-26 sign-off, 35409d3 |
+| utilization | 53% | 51.9% at placement, 54.3% with macros at the end | route-26 (`make check-floorplan`; sign-off), 35409d3 |
+| die | square, 6,220,000 to 6,390,000 um2 | 2,496 um square, 6,230,016 um2 | route-26 (`make check-floorplan`), 35409d3 |
+| floorplan, pad order, scan chains, spare clusters | as the plan | pass | route-26 (`make check-floorplan`), 35409d3 |
+| global-route overflow, router markers, antennas (timer's check) | 0 | overflow 0, 0 router markers, antenna passes | route-26 sign-off, 35409d3 |
+| antenna rules on the sealed GDS with the gates inside the blocks, each gate protected only from the metal that joins it to a diffusion | ratio at most 200 (technology LEF) | missed: 4 gates on two cell inputs, 525.5 on Metal3 (`_39995_` B_N, a converter output; the converter is empty in the GDS) and 200.4 on Metal4 (`_63670_` A); the routed base before the ECO: 46 gates, three of them inside SRAMs at up to 221.4 | route-26 (`make antenna-gds`), 35409d3; base: route-25 |
+| routing (opens, shorts), LVS | clean | clean | route-26 sign-off, 35409d3 |
+| DRC (KLayout, main, density and extra rules) | clean | 0 violations | route-26 sign-off, 35409d3 |
+| static IR drop per rail | 3% | VDD 0.40%, VSS 0.35%, avdd 0.46%, avss 0.56% | route-26 sign-off, 35409d3 |
+| current per grid segment | technology LEF's DC limits | worst segment at 38.0% of its limit (VDD on Metal1) | route-26 (`make ir-limits`), 35409d3 |
+| full-load power (sign-off workload, typical) | recorded | 103.7 mW | route-26 sign-off, 35409d3 |
+| idle power | at most 15% of full load | 4.7% (1.486 of 31.283 mW of standard-cell power) | route-26 (`make idle-power`), 35409d3 |
+| clock wire beyond each net's pin box | release 1.1 goal: at most 10% of clock wire | 12.7%, goal not met | route-26 (clock wire report), 35409d3 |
+| SRAM pins only at clk edges, through chip resets | pass | pass (midreset, keep) | route-26 (`make sram-pin-check`), 35409d3 |
+| scan shift, four chains | pass | pass at 50 ns | route-26 (`make scan-shift`), 35409d3 |
+| four-state reset check | no unknown control output | pass on the RTL and the routed netlist | route-26 (`make xcheck`), 35409d3 |
+| capture-mode timing | >= 0 | pass at the slow and fast corners | route-26 (`make capture-timing`), 35409d3 |
+| hand-off views read back | pass | pass in func, shift and capture at the slow, typical and fast corners; `make handoff-check-bad` fails as it must | route-26 (`make handoff-check`), 35409d3 |
+| cell count | nearest 31,000 of `NUM_CMUL` 1 to 3 | 33,537 logic cells and 382 spare cells (33,919 with them), 46,389 placed cells | route-26 sign-off, 35409d3 |
 
 Figures rest on the abstract views of the SRAMs and the converter, and the
 converter's supply current (1 mA) is an estimate of its views. The flow's own
 figures use its nominal extraction and are estimates, while sign-off extracts
-its own. doc/results.rst holds route-24's whole sign-off by mode and corner,
-and runs/route-24.rst and runs/route-23.rst compare it with route-21. Route-22 (6ba73d3) and
-route-23 (e57c8fc) built the same layout byte for byte; no flow input
-differs between those commits and 14c4f65.
+its own. doc/results.rst holds route-26's whole sign-off by mode and corner,
+and runs/route-25.rst records route-25 and route-26 and the antenna check's
+markers. The routed base is route-22's to route-24's byte for byte.
 
 ## What is closed and what is open
+
+Closed in release 1.7: antenna protection at the hard blocks. The
+post-route ECO gives every signal input of an SRAM, of the converter and of
+a pad a diode near the pin, and every cell input that such a block's output
+drives a diode near that cell, unless a diode or a driver of the net already
+stands within 50 um (563 diodes in route-26). `make antenna-gds` runs the
+kit's antenna deck changed so that a gate is protected only from the metal
+layer that joins it to a diffusion, on the sealed GDS with the gates and
+wires inside the SRAMs and pads; it marked 46 gates on the routed base,
+three of them inside the gain, macrocode and bank 3 SRAMs, and marks 4 gates
+on two cell inputs after the ECO, none inside an SRAM (open below).
+`make antenna-gds-bad`, in CI, shows it marking the gates of a generated bad
+input. The ECO's clock-leaf pass now skips antenna cells.
 
 Closed in release 1.6: the TDM port keeps the received slot 0 word behind
 its request in a held word that only the chip reset clears, so a port reset
@@ -99,19 +117,39 @@ proofs and scratch runs, the converter's views, the constraints of the func,
 shift and capture modes, the flow from synthesis to a routed, sealed and
 filled GDS with 382 spare cells, and the hand-off views. Release 1.3's ECO
 scripts and patch are kept in eco/release-1.3, outside the build and CI;
-they run at commit 33fefa7. CI (`.ci/run`) passed on a clean clone of 1013727
-with an empty HOME, in 34 minutes; the commits after it change the README
-alone.
+they run at commit 33fefa7. CI (`.ci/run`) passed on a clean clone of 35409d3
+with an empty HOME, in 22 minutes; the commits after it change records and
+documents alone.
 
 Open:
 
-- The routed base misses the release 1.4 goal in the flow's report (setup
-  -1.12 ns against -0.087 ns; route-21 met it at +0.47 ns). Two nets from
+- `make antenna-gds` marks 4 gates on two cell inputs of route-26 (runs/route-25.rst):
+  - `_39995_` input B_N, on the converter's `mic1_data[4]`, 525.5 on Metal3
+    against 200. The route runs on Metal2 and Metal3 alone from the
+    converter's pin to the cell, so the converter's own driver joins the
+    gate by Metal3 once its layout is merged, if that driver joins its pin
+    at Metal2 or below; the GDS holds no converter layout. The net's diode
+    stands 11 um from the cell, where the legalizer found room, and the
+    router joined it through a Metal4 jog, above the gate's Metal3 wire.
+  - `_63670_` input A, an ordinary net from a `buf_1` 300 um away, 200.4 on
+    Metal4 against 200. The timer's antenna check puts it under its limit,
+    so `repair_antennas` gave it no diode.
+- Near an SRAM's pin edge the rows are full, so the legalizer places a
+  block diode up to about 100 um from its place, and the router chooses the
+  layer at which a diode joins its net; neither is checked except by `make
+  antenna-gds` on the result.
+- The block diodes change about 500 SRAM input nets, and the ECO's rule for
+  macro inputs on changed nets gives each a `buf_4` beside the pin (492 in
+  route-26), which added most of the 10,136 um2 of cell area over release
+  1.6.
+- The routed base (route-22 to route-25, byte for byte) misses the release
+  1.4 goal in the flow's report (setup -1.12 ns against -0.087 ns; route-21
+  met it at +0.47 ns). Two nets from
   the sequencer's `pass` decode to bank port 0's address register, each
   about 235 um by its pin box and driven by a 1x cell, were routed round
   bank 3 over 776 and 778 um, with slews of 3.49 and 2.18 ns, where global
   route gave them no slew miss. The post-route ECO buffers them in its one
-  round, and sign-off's setup is +0.082 ns. Why detailed routing detours
+  round, and sign-off's setup is +0.045 ns. Why detailed routing detours
   where global route did not was not analysed.
 - The `tdm` run's test-mode case leaves test mode at a clock phase that it
   waits for, and in test mode the TDM port counts on with `tdm_din` low. A
@@ -146,12 +184,12 @@ Open:
   status gate's `mem_req_q` term rest on assumptions that other proofs of the
   same target prove.
 - The clock wire goal of release 1.1 (at most 10% beyond the nets' boxes) is
-  missed at 12.7% in route-24 (12.6% in route-21 and route-20, 12.7% in route-17). In route-17, nets at most 50 um beyond
+  missed at 12.7% in route-26 and route-24 (12.6% in route-21 and route-20, 12.7% in route-17). In route-17, nets at most 50 um beyond
   their box, the Steiner length of leaf nets of about seven pins, hold 8.8%
   of the clock wire, and 48 longer nets 4.0%, led by the pad branch's first
   net (435 um) and a leaf of `clock_south_mac` (428 um).
 - The bench's RTL simulation figure is a wall-clock time, near the 40 s that
-  sign-off advises, and above it in route-24 (56.8 s beside sign-off's other checks at eight jobs; 41.8 s in route-23, 37.2 s in route-21, 33.1 s in route-20), and the
+  sign-off advises, and above it in route-24 (56.8 s beside sign-off's other checks at eight jobs; 29.3 s in route-26, 41.8 s in route-23, 37.2 s in route-21, 33.1 s in route-20), and the
   twelve runs are sign-off's limit, so a later case must join an existing
   run.
 - The routed base has slew misses in the flow's report on six nets, each
@@ -212,7 +250,7 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make datapath-image` | the placed datapath, each complex multiplier in its own colour |
 | `make eco`, `make sealed-gds` | the post-route ECO in rounds (variants `eco_round_1`, `eco_round_2`, the kept one copied to `eco`), then seal ring and fill |
 | `make pad-protection` | resistor, noise, pole and leakage of the analog pad's secondary stage from the kit's netlists and models (ngspice) |
-| `make signoff` | the base, the post-route ECO and the seal and fill, then `signoff run signoff/wola_chip.toml` and the project's checks (check-floorplan xcheck sram-pin-check scan-shift idle-power ir-limits capture-timing analog-spef pad-protection); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | the base, the post-route ECO and the seal and fill, then `signoff run signoff/wola_chip.toml` and the project's checks (check-floorplan xcheck sram-pin-check scan-shift idle-power ir-limits capture-timing analog-spef pad-protection antenna-gds-bad, and antenna-gds beside them); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make handoff`, `make handoff-check HANDOFF_DIR=build/handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each mode into build/handoff, then each read back once; the timing read-back excuses a pin whose every source, traced through gates whose inputs case analysis does not disable, is a bounded port or the converter held in test mode |
 | `make results RUN=... COMMIT=...` | doc/results.rst from a whole sign-off's output |
 | `make pad-table` | doc/pads.rst from flow/pads.tsv, the one pad list that the ring and the floorplan check read |
@@ -220,6 +258,8 @@ Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make xcheck scan-shift idle-power ir-limits capture-timing analog-spef` | the project's own checks on the RTL, the final netlist and sign-off's extraction; idle-power also splits each window's power by clock branch and by unit |
 | `make bank-row-image` | the placed lower bank row with the channel above it |
 | `make spare-image` | the placed spare cells, each cluster in a colour of its own |
+| `make antenna-gds` | the antenna rules on the sealed GDS with the gates and wires inside every cell and block, each gate counted as protected only from the metal layer that joins it to a diffusion: a copy of the kit's antenna deck with that change, written into build/checks (KLayout, 16 to 23 minutes at four threads) |
+| `make antenna-gds-bad` | the same check on three generated gates on 200 um Metal3 wires, which must mark the gate with no diffusion and the one whose diffusion joins through Metal4, and not the one joined at Metal1; in CI |
 | `make check-floorplan-bad` | the floorplan check on a copy of the placed database without the TDM spare cluster, which must fail |
 | `make handoff-check-bad HANDOFF_DIR=build/handoff` | the timing read-back at the fast corner in shift mode on a copy of the views whose constraints drop the bound on `rst_n`, which must fail on the 32 microphone capture registers |
 | `make path-report` | clock arrival at `tdm_dout`'s launch register, the hold paths into the history SRAM and the spares' leakage, each mode at each corner, for the run records |
