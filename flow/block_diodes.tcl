@@ -1,12 +1,13 @@
 # Antenna diodes at the hard blocks: the SRAMs, the converter and the pads.
 #
-# The timer's antenna check reads each block's pins from its LEF and cannot
-# see the gates and the wire inside the block, while the layout's own
-# antenna rules count them: an SRAM input's own wire takes up to 41% of the
-# technology LEF's ratio of 200, and the kit's pads and the converter give
-# no antenna figures at all. A diffusion protects a gate only from the metal
-# layer that joins the two, so each pin is given a diode that joins it
-# through a short wire:
+# The timer's antenna check knows a block only by the antenna figures of
+# its LEF, while the layout's antenna rules count the gates and the wire
+# drawn inside it. The SRAMs' LEFs give an input's own wire up to 41% of the
+# technology LEF's ratio of 200 (ANTENNAMAXAREACAR 82.4), the kit's pads
+# give no antenna figures, and the converter's LEF gives its outputs a
+# diffusion that the GDS does not hold. A diffusion protects a gate only
+# from the metal layer that joins the two, so each pin is given a diode
+# that joins it through a short wire:
 #   - every signal input of a hard block gets a diode beside the pin;
 #   - every cell input that a hard block's output drives gets a diode beside
 #     that cell, since the block's driver joins the net only at the block's
