@@ -117,9 +117,9 @@ proofs and scratch runs, the converter's views, the constraints of the func,
 shift and capture modes, the flow from synthesis to a routed, sealed and
 filled GDS with 382 spare cells, and the hand-off views. Release 1.3's ECO
 scripts and patch are kept in eco/release-1.3, outside the build and CI;
-they run at commit 33fefa7. CI (`.ci/run`) passed on a clean clone of 35409d3
-with an empty HOME, in 22 minutes; the commits after it change records,
-documents and one comment of flow/block_diodes.tcl.
+they run at commit 33fefa7. CI (`.ci/run`) passed on a clean clone of 2f7ae04
+with an empty HOME, in 23 minutes; the commits after it change one comment
+of flow/block_diodes.tcl and the README.
 
 Open:
 
