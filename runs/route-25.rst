@@ -120,6 +120,18 @@ final DEF and database:
   areas, puts the net under its limit, so ``repair_antennas`` gave it no
   diode.
 
+Antenna-trial-1
+---------------
+
+A clean clone of 7b088f0 with route-26's base copied in and one change that
+is not committed: ``repair_antennas -ratio_margin 10`` and a detailed route
+after the ECO's first detailed route, before its antenna loop. ``make
+sealed-gds FLOW_CORES=8`` and the antenna check (06:50 to 07:51). The ECO's
+check gave the same +0.045 ns and +0.092 ns. The margin repair found 3 nets
+under its margin. The antenna check marked the same 4 gates with the same
+ratios (525.5 and 200.4), so the margin does not reach ``_63670_``'s net in
+the timer's model.
+
 Project checks
 --------------
 

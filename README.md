@@ -133,7 +133,8 @@ Open:
     router joined it through a Metal4 jog, above the gate's Metal3 wire.
   - `_63670_` input A, an ordinary net from a `buf_1` 300 um away, 200.4 on
     Metal4 against 200. The timer's antenna check puts it under its limit,
-    so `repair_antennas` gave it no diode.
+    so `repair_antennas` gave it no diode, and in a trial run
+    (antenna-trial-1) `-ratio_margin 10` left it as it was.
 - Near an SRAM's pin edge the rows are full, so the legalizer places a
   block diode up to about 100 um from its place, and the router chooses the
   layer at which a diode joins its net; neither is checked except by `make
