@@ -119,7 +119,7 @@ filled GDS with 382 spare cells, and the hand-off views. Release 1.3's ECO
 scripts and patch are kept in eco/release-1.3, outside the build and CI;
 they run at commit 33fefa7. CI (`.ci/run`) passed on a clean clone of 2f7ae04
 with an empty HOME, in 23 minutes; the commits after it change one comment
-of flow/block_diodes.tcl and the README.
+of flow/block_diodes.tcl, the README and a run record.
 
 Open:
 
